@@ -89,6 +89,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # timing repair, both corners
@@ -97,5 +98,10 @@ export HOLD_SLACK_MARGIN  = 0.05
 export TNS_END_PERCENT    = 100
 
 # routing and fill
+# Setup reads worse on global-route parasitics than after the tree and better
+# again once extracted, so the route stage repairs nothing. The post-tree
+# repair keeps a margin, and the scripted ECO on the routed database takes
+# what extraction leaves.
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export OR_SEED    = 17

@@ -23,7 +23,8 @@ FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/make_tracks.tcl flow/fastroute.tcl flow/s
 PLACE_INPUTS     = $(FLOW_CONFIG) flow/pin_place.tcl flow/channel_fence.tcl flow/channel_release.tcl \
                    flow/place_repair.tcl flow/rebuffer_chains.tcl flow/scan_stitch.tcl \
                    constraints/pelotas_dse.sdc
-CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl constraints/pelotas_dse.sdc
+CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl constraints/pelotas_dse.sdc \
+                   flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG)
 FINAL_INPUTS     = $(FLOW_CONFIG)
 

@@ -17,11 +17,14 @@ set row_height 3.78
 set macro_spacing 5.28
 set back_spacing 7.56
 
-# Channel A holds the labeler, resolver and record FIFO, about a quarter of
-# the logic, and channel B the rest. Both long sides of channel A carry SRAM
-# pins (about 2,000 in all), so it gets 44 % of the free height and runs near
-# 50 % density, while the openings at the east end add rows to channel B.
-set channel_a_share 0.44
+# Channel A holds the labeler, resolver and record FIFO, about 30 % of the
+# logic, and channel B the rest. Both long sides of channel A carry SRAM pins
+# (about 2,000 in all). At a 44 % share (run r06) channel A ran at the same
+# 56 % density as channel B and global routing overflowed there by 2 to 4
+# tracks a tile on 22 horizontal and 17 vertical, after the clock tree. At
+# 52 % it runs near 46 %, and channel B, whose east opening adds rows and
+# whose pin edges are shorter, near 62 %.
+set channel_a_share 0.52
 
 # The north and upper rows face each other across channel A. They share the
 # labeler's macros in the first of these splits whose north row fits the

@@ -6,6 +6,7 @@
 set ::clock_tree_built 1
 set ::flow_sdc 1
 source $::env(PELOTAS_SDC)
+source $::env(PELOTAS_FLOW_DIR)/sram_clock_branch.tcl
 source $::env(PELOTAS_FLOW_DIR)/rebuffer_chains.tcl
 estimate_parasitics -placement
 
@@ -23,3 +24,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# clock arrivals for the run record
+clock_report $::env(REPORTS_DIR)/4_cts_clock.rpt
