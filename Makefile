@@ -4,7 +4,7 @@ CONFIG := signoff/pelotas_dse.toml
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all model cases bench mutants function early check-floorplan ci signoff clean
+.PHONY: all model cases bench mutants function early check-floorplan ci signoff own-checks clean
 
 all: place
 
@@ -24,6 +24,9 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
 # flow stages (synth, floorplan, place, cts, route, final)
 include flow/flow.mk
 
@@ -34,10 +37,53 @@ check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # continuous integration: function, flow through global placement, early constraints, floorplan targets
-ci: model mutants early check-floorplan
+ci: model function early check-floorplan
 
-signoff:
-	signoff run $(CONFIG) --out build/signoff/full
+# own checks on the final database, for what signoff does not measure
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+own-checks:
+	@failed=""; \
+	python3 scripts/scan_shift_sim.py --odb $(FINAL_ODB) --work build/own/scan_shift --jobs $(NUM_CORES) \
+	    || failed="$$failed scan_shift_sim"; \
+	python3 scripts/reset_xsim.py --odb $(FINAL_ODB) --work build/own/reset_xsim \
+	    || failed="$$failed reset_xsim"; \
+	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    || failed="$$failed check_floorplan"; \
+	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
+	echo "own checks PASS"
+
+# The own checks run whatever the verdict, and the verdict line is repeated
+# after their output. SIGNOFF OPEN exits 0, so the target then passes if the
+# own checks do.
+signoff: final
+	@mkdir -p build/signoff; \
+	failed=""; \
+	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	verdict=$$(grep '^SIGNOFF' build/signoff/full.log | tail -n 1); \
+	[ -n "$$verdict" ] || failed="$$failed verdict"; \
+	echo "$${verdict:-no verdict in build/signoff/full.log}"; \
+	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/own
+
+# revision B (4-connected labeling): a patched copy under build/eco
+REVB := build/eco/revb
+REVB_CONFIG := signoff/pelotas_dse_revb.toml
+
+.PHONY: revb revb-model revb-bench
+
+revb:
+	eco/apply.sh $(REVB)
+
+revb-model: revb
+	cd $(REVB) && PYTHONDONTWRITEBYTECODE=1 python3 model/check_labeling.py --connectivity 4
+	python3 -c 'import sys; word = int(open(sys.argv[1]).read().split()[-1], 16); \
+	    print("c20 expected summary: %d regions, %d labels" % (word >> 50 & 1023, word >> 40 & 1023))' \
+	    $(REVB)/tests/cases/c20/rec.hex
+
+revb-bench: revb
+	signoff run $(REVB_CONFIG) -D copy=$(REVB) --only lock,design,bench --out build/signoff/revb-bench

@@ -442,6 +442,18 @@ data. The clock tree therefore hangs the macro clock pins on an early point of
 the tree, about 1.0 ns ahead of the registers at slow and 0.4 ns at fast,
 which leaves 0.36 ns and 0.12 ns of hold margin.
 
+The macros get a clock branch of their own. Their clock pins are taken off
+``clk`` before the tree builder runs, so it balances the registers only.
+After the tree is built, a root buffer by the ``clk`` port drives one buffer
+in the middle of each macro row's pin edge, and that drives one leaf buffer
+beside each macro's clock pins. The register tree is about 3.4 ns deep at
+slow, because of the die's size and the clock gates, while the branch is
+much shorter. Delay cells in front of each leaf then bring every macro to
+1.0 ns ahead of the mean register clock at slow, to within 0.15 ns. The
+advance at fast is not trimmed and follows from the same cells at about
+0.4 ns, because delay cells and buffers scale alike between the corners. The
+measured arrivals are in the run records.
+
 The advance also helps the read path: the macro's clock-to-output is 6.36 to
 6.50 ns at slow, so its data reaches the wrapper's register at about 5.5 ns
 on the register clock, leaving about 2.2 ns before setup and uncertainty, and
@@ -484,12 +496,16 @@ on the bottom edge, MX on the top), and every pin edge faces a logic channel:
      - MX
      - channel B
 
-Channel A is 260 um between pin edges and holds the labeler, the resolver and
+Channel A is 309 um between pin edges and holds the labeler, the resolver and
 the record FIFO, so the four ``EQ`` copies face one register bank across the
 channel, with ``PL`` beside ``EQ0``, and the record output leaves at the east
-edge. Channel B is 332 um and holds the front end, the projection and the
+edge. Channel B is 283 um and holds the front end, the projection and the
 correlator, next to the line delays, the profile memories and the west
-inputs. The upper and lower rows stand back to back, so the channels join
+inputs. Channel A gets 52% of the height between the rows because about
+2,000 macro pins line both of its sides. At an even cell density in both
+channels (a 44% share, run r06) global routing overflowed in channel A after
+the clock tree; at 52% the labeler side runs at 44% cell density and the rest
+at 63% (run r08). The upper and lower rows stand back to back, so the channels join
 only through the 457 um opening east of the lower row, which carries the
 clock trunk, the resets, the configuration and the closed mask, and which
 also meets the south pins. Metal5 straps run east to west over the macros;

@@ -1,4 +1,4 @@
-# floorplan and scan targets on the placed database
+# floorplan and scan targets on a placed or final database
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -95,11 +95,28 @@ foreach inst [$block getInsts] {
 # starting utilization
 # Buffers and inverters that the flow inserted carry the source type TIMING.
 # The tie cells that the floorplan step spreads carry it too, but they come
-# before any buffering, so they count.
+# before any buffering, so they count. Antenna diodes from routing, and the
+# repeaters of the SRAM clock branch (built by hand, on CLOCK nets), carry no
+# source type, so they are left out by cell class and net type instead.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
     if {[$inst getSourceType] eq "TIMING" && ![string match *tie* [$master getName]]} {
+        continue
+    }
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+    }
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] && [drives_clock $inst]} {
         continue
     }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]

@@ -29,3 +29,9 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+# coverage
+[[coverage.exclude]]
+module = "correlator"
+text = ["(f_search > 5'd16) ? 5'd16 : f_search"]
+reason = "frame_ctrl already clamps the search range to 16, so f_search never exceeds 16 and the clamping arm is unreachable"
