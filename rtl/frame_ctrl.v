@@ -318,15 +318,21 @@ module frame_ctrl (
         end
     end
 
-    wire pass2_window = (state_next == S_PASS2) | (state_next == S_FLUSH) | (state_next == S_DRAIN);
+    // The windows are the states that state_next will take, written out from
+    // state so that the input handshake (take) reaches them in one term only.
+    wire proj_window  = ((state == S_IDLE) & take) | (state == S_PASS1) |
+                        ((state == S_PROJ) & ~proj_done);
+    wire corr_window  = ((state == S_PROJ) & proj_done) | ((state == S_CORR) & ~corr_done);
+    wire pass2_window = ((state == S_SHIFT) & shift_acked) | (state == S_PASS2) |
+                        (state == S_FLUSH) | ((state == S_DRAIN) & ~frame_done);
     wire lab_open     = pass2_window & ~lab_seen_next;
     wire res_open     = pass2_window & ~res_seen_next;
 
     wire [4:0] window = {res_open,
                          lab_open,
                          lab_open,
-                         state_next == S_CORR,
-                         (state_next == S_PASS1) | (state_next == S_PROJ)};
+                         corr_window,
+                         proj_window};
 
     reg [4:0]  enable;
     reg [14:0] linger;

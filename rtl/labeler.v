@@ -341,11 +341,15 @@ module labeler #(
     reg [8:0] s0_x;
     reg [9:0] s0_y;
     reg       s0_last;
+    reg       s0_first;
+    reg       s0_top;
     reg       s1_valid;
     reg [1:0] s1_bits;
     reg [8:0] s1_x;
     reg [9:0] s1_y;
     reg       s1_last;
+    reg       s1_first;
+    reg       s1_top;
     reg       s2_valid;
     reg [1:0] s2_bits;
     reg [8:0] s2_x;
@@ -372,10 +376,14 @@ module labeler #(
             s0_x    <= cl_x;
             s0_y    <= cl_y;
             s0_last <= {1'b0, cl_x} == row_pairs - 10'd1;
+            s0_first <= cl_x == 9'd0;
+            s0_top  <= cl_y == 10'd0;
             s1_bits <= s0_bits;
             s1_x    <= s0_x;
             s1_y    <= s0_y;
             s1_last <= s0_last;
+            s1_first <= s0_first;
+            s1_top  <= s0_top;
             s2_bits <= s1_bits;
             s2_x    <= s1_x;
         end
@@ -402,8 +410,8 @@ module labeler #(
     // previous-row window: words j-1, j and j+1
     wire       merge_valid = s1_valid;
     wire [1:0] c         = s1_bits;
-    wire       row_first = (s1_x == 9'd0);
-    wire       row_zero  = (s1_y == 10'd0);
+    wire       row_first = s1_first;
+    wire       row_zero  = s1_top;
     wire       next0     = s0_bits[0] & ~s1_last;
     wire       q_before  = lane_bits[15][1] & ~row_first & ~row_zero;
     wire       q_here0   = lane_bits[14][0] & ~row_zero;

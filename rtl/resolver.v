@@ -128,6 +128,7 @@ module resolver (
     reg       root_f;
 
     // write-back of flat roots and the two before it
+    reg       count_root;
     reg       wb0_valid;
     reg [8:0] wb0_label;
     reg [8:0] wb0_root;
@@ -163,6 +164,7 @@ module resolver (
             rec_valid <= 1'b0;
             res_done  <= 1'b0;
             regions   <= 10'd0;
+            count_root <= 1'b0;
         end else begin
             res_done <= 1'b0;
             if (start) begin
@@ -185,9 +187,14 @@ module resolver (
                 wb1_valid <= wb0_valid;
                 wb2_valid <= wb1_valid;
                 rec_valid <= valid[5];
-                if (valid[5] & root_f)
-                    regions <= regions + 10'd1;
             end
+
+            // The region count runs a cycle behind its record, so that the
+            // record handshake stays out of the counter's carry chain. It
+            // is complete well before res_done, which waits for delivery.
+            count_root <= advance & valid[5] & root_f;
+            if (count_root)
+                regions <= regions + 10'd1;
         end
     end
 
