@@ -87,3 +87,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r07_function_final.rst``
+   * - r08
+     - ``7880e04``
+     - clock tree with SRAM branch; global route 42 overflow
+     - -0.420 (post-tree, placement parasitics)
+     - -5.49
+     - 0.05 after 966 hold buffers
+     - 42 (69 tiles at iteration 25)
+     - not run
+     - 73% after the tree
+     - ``r08_cts_grt.rst``

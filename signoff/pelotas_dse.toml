@@ -3,10 +3,14 @@ include = "signoff/pelotas_dse.limits.toml"
 design = "design.json"
 patience = 4
 
+# -D flow=FOLDER judges a flow run kept in another work folder
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/pelotas_dse/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/pelotas_dse/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/pelotas_dse/base/6_final.gds"
 
 # modes
 [[mode]]
