@@ -51,6 +51,39 @@ proc clock_report {{file ""}} {
         }
         puts $out $line
     }
+    # port registers, by interface
+    foreach {interface inputs outputs} {
+        stream  {s_def_* s_ref_*} {s_def_tready s_ref_tready}
+        record  {m_rec_tready} {m_rec_tdata* m_rec_tvalid m_rec_tlast}
+        ahb     {hsel haddr* htrans* hwrite hsize* hwdata* hready} {hreadyout hresp hrdata* irq}
+    } {
+        set ends [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+                         [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+        set pins {}
+        foreach pin $ends {
+            if {[$pin is_top_level_port]} continue
+            set inst [$pin instance]
+            if {[sta::get_name [$inst cell]] in [::clock_arrival::macros]} continue
+            lappend pins {*}[get_pins -of_objects $inst -filter "direction == input && is_clock"]
+        }
+        set times [dict create]
+        foreach pin [lsort -unique [concat {*}$pins]] {
+            set vertex [lindex [$pin vertices] 0]
+            dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+                dict for {corner t} $corners { dict lappend times $clock,$corner $t }
+            }
+        }
+        dict for {key values} $times {
+            lassign [split $key ,] clock corner
+            set mean [dict get $reg_mean $clock $corner]
+            puts $out [format "ports %-6s %-5s %-5s %4d registers  from mean %6.3f to %6.3f ns  skew %6.3f ns" \
+                $interface $clock $corner [llength $values] \
+                [expr {1e9 * ([tcl::mathfunc::min {*}$values] - $mean)}] \
+                [expr {1e9 * ([tcl::mathfunc::max {*}$values] - $mean)}] \
+                [expr {1e9 * ([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]]
+        }
+    }
+
     dict for {corner values} $advance {
         puts $out [format "sram advance %-5s min %6.3f  max %6.3f ns over %d pins" $corner \
             [expr {1e9 * [tcl::mathfunc::min {*}$values]}] [expr {1e9 * [tcl::mathfunc::max {*}$values]}] \
