@@ -103,5 +103,8 @@ export TNS_END_PERCENT    = 100
 # repair keeps a margin, and the scripted ECO on the routed database takes
 # what extraction leaves.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The run continues to detailed routing with a small overflow left, which
+# the run record then states; the stock setting stops the run there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export OR_SEED    = 17

@@ -18,6 +18,20 @@ if {[remove_chains]} {
     repair_timing_helper -sequence "unbuffer,sizeup,swap,clone,split"
 }
 detailed_placement
+
+# Legalizing the hold buffers moved cells by up to 275 um in r09, taking
+# setup from +0.05 to -0.50 ns. Setup-only passes on the legal placement
+# win most of that back without touching hold.
+foreach sequence {"" "unbuffer,sizeup,swap,clone,split" "unbuffer,sizeup,swap,clone,split"} {
+    estimate_parasitics -placement
+    if {[worst_slack -max] >= 0} break
+    if {$sequence eq ""} {
+        repair_timing_helper -setup
+    } else {
+        repair_timing_helper -setup -sequence $sequence
+    }
+    detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -12,7 +12,7 @@ source $::env(PELOTAS_FLOW_DIR)/clock_report.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set halo $::env(PELOTAS_MACRO_HALO)
 set advance_target 1.0e-9
 set advance_tolerance 0.15e-9
 
