@@ -97,3 +97,13 @@ noted; WNS and TNS in ns.
      - not run
      - 73% after the tree
      - ``r08_cts_grt.rst``
+   * - r09
+     - ``5fe618e``
+     - clock tree; global route stopped (second round)
+     - -0.50 (post-tree, placement parasitics); -0.17 after two setup passes
+     - -24.5; -0.76
+     - 0.02 after 1,018 hold buffers
+     - about 330 tiles at iteration 15 of the second round
+     - not run
+     -
+     - ``r09_rtl_cts.rst``
