@@ -511,6 +511,29 @@ clock trunk, the resets, the configuration and the closed mask, and which
 also meets the south pins. Metal5 straps run east to west over the macros;
 the grid is on TopMetal1 and TopMetal2.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``5fe618e``, after the setup fixes that the first
+clock-tree runs asked for (runs r08 and r09). Later RTL changes need a reason
+from a report, a review or a failing test. The outline that the 56% starting
+utilization gives, for the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2262.24 x 1508.22 um (1.5:1)
+   * - die_area_um2
+     - 3,411,955.6
+   * - core
+     - 2242.08 x 1485.54 um, 10.08 um inside the die in x and 11.34 um in y
+   * - starting utilization
+     - 55.91% on the frozen RTL (796,701 um2 of cells on 1,425,090 um2 of
+       rows, ``scripts/check_floorplan.tcl``, run r10)
+
 Known limits
 ------------
 

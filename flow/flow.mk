@@ -28,7 +28,7 @@ CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl con
 ROUTE_INPUTS     = $(FLOW_CONFIG)
 FINAL_INPUTS     = $(FLOW_CONFIG)
 
-.PHONY: synth outline floorplan place cts route final test-check-floorplan FORCE
+.PHONY: synth outline floorplan place cts route final eco test-check-floorplan FORCE
 
 # Every stage keeps a content stamp of its own inputs, rewritten only when a
 # hash changes. A stage whose stamp is newer than its result is cleaned before
@@ -83,6 +83,18 @@ route: cts $(FLOW_STAMPS)/route.sha
 final: route $(FLOW_STAMPS)/final.sha
 	$(call flow_refresh,final,finish,6_final.odb)
 	$(ORFS) finish
+
+# timing ECO on the routed database, as the flow variant eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pelotas_dse/eco
+$(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelotas_dse.sdc))
+
+eco: final $(FLOW_STAMPS)/eco.sha
+	@if [ ! -e $(ECO_RESULTS)/6_final.gds ] || [ $(FLOW_STAMPS)/eco.sha -nt $(ECO_RESULTS)/6_final.gds ] \
+	    || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_RESULTS)/6_final.gds ]; then \
+	    rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/ && \
+	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; fi
 
 # the floorplan check must fail on bad inputs
 test-check-floorplan:

@@ -3,14 +3,16 @@ include = "signoff/pelotas_dse.limits.toml"
 design = "design.json"
 patience = 4
 
-# -D flow=FOLDER judges a flow run kept in another work folder
+# -D flow=FOLDER judges a flow run kept in another work folder, and
+# -D layout=base the routed database before the timing ECO
 [vars]
 flow = "build/flow"
+layout = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/pelotas_dse/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/pelotas_dse/base/6_final.gds"
+odb = "$flow/results/ihp-sg13g2/pelotas_dse/$layout/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/pelotas_dse/$layout/6_final.gds"
 
 # modes
 [[mode]]
