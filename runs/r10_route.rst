@@ -74,3 +74,60 @@ The timing ECO on the routed database repairs slew and capacitance first,
 then setup and hold, on extracted parasitics, and routes the nets that it
 touched again. Before that it delays three macro clocks whose advance had
 grown past 1.15 ns on the routed register tree.
+
+Sign-off of the routed database before the ECO
+----------------------------------------------
+
+``signoff run signoff/pelotas_dse.toml -D layout=base -j 6`` on the r10
+layout, whole run, both modes, all three corners, 54 minutes. Every check
+but timing, clocks and electrical passed on its own items; the failures of
+the other checks below are the stale rows of ``signoff/pending`` (written
+before any layout existed), which the tool asks to remove.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   FAIL  drc          3 of 4 items passed     (drc_violations 0; stale pending row)
+   FAIL  lvs          12 of 13 items passed   (stale pending row)
+   FAIL  routing      5 of 6 items passed     (router_violations 0; stale pending row)
+   FAIL  ir           2 of 3 items passed     (ir_drop_pct 0.20; stale pending row)
+   FAIL  power        4 of 5 items passed     (power_mw 61.8; stale pending row)
+   OPEN  slack        34 of 42 items passed
+   OPEN  electrical   7 of 19 items passed
+   OPEN  clocks       14 of 16 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL pelotas_dse (not signed off)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, slow / typ / fast
+     - -3.683 / +1.023 / +2.959 ns
+   * - hold slack, func, slow / typ / fast
+     - -0.234 / -0.219 / -0.217 ns
+   * - recovery, func, slow
+     - -0.359 ns (32 endpoints, reset tree from ``reset_sync``)
+   * - slew and capacitance
+     - 92 pins over slew and 57 over capacitance at slow
+   * - clock-pin slew at typ
+     - 404 ps at ``u_cp_ref.a_rdata[23]`` (limit 150 ps), one pin
+   * - port skew
+     - 0.496 ns (limit 0.5 ns with macros)
+   * - power on the workload
+     - 61.8 mW (clock 22.5, macros 20.2, leakage 0.016)
+   * - static IR drop
+     - 0.20% (2.45 mV), limit 3%
+   * - DRC, LVS, antennas, routing
+     - 0 violations, LVS clean (SRAMs as black boxes), 0, 0 markers
+   * - cells
+     - 42,531 logic cells (bar 93,000), 58,114 placed, 73.6% utilization with macros
+
+The hold misses are scan shift paths into ``u_frame_ctrl`` from the
+correlator, which the routed clock tree skews by more than the post-tree
+estimate. Setup, recovery, slew and capacitance come from the unrepaired
+long routed nets described above.
