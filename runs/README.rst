@@ -107,3 +107,13 @@ noted; WNS and TNS in ns.
      - not run
      -
      - ``r09_rtl_cts.rst``
+   * - r10
+     - ``4417bfb``
+     - GDS; whole sign-off of the routed layout before the ECO
+     - +0.05 after the tree; -3.683 routed (sign-off, slow)
+     - -310 (final report)
+     - -0.234 routed (sign-off, slow)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 927,131 um2 of cells, 73.6% with macros
+     - ``r10_route.rst``
