@@ -131,3 +131,24 @@ The hold misses are scan shift paths into ``u_frame_ctrl`` from the
 correlator, which the routed clock tree skews by more than the post-tree
 estimate. Setup, recovery, slew and capacitance come from the unrepaired
 long routed nets described above.
+
+Own checks on the routed database
+---------------------------------
+
+``make own-checks FINAL_ODB=.../base/6_final.odb`` passed:
+
+.. code-block:: text
+
+   chain 0: 796 flops, pattern out after 796 cycles, PASS
+   chain 8: 314 flops, pattern out after 314 cycles, PASS
+   scan shift: PASS
+   reset values: 0 mismatches, PASS
+   reset xsim: PASS
+   utilization        PASS  55.91 % (56 +/- 1), cells 796785 um2 over rows 1425090 um2
+   port_edges         PASS  218 ports on their planned edges and layers
+   check_floorplan: all items passed
+   own checks PASS
+
+The scan shift through all nine chains, the four-state reset simulation
+(no control output unknown after reset) and the floorplan targets hold on
+the routed layout too.
