@@ -160,12 +160,10 @@ write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -or_seed $::env(OR_SEED) -verbose 1
 
-# Rerouted long nets can break antenna rules again
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-        -or_seed $::env(OR_SEED) -verbose 1
-}
+# Antennas are reported, not repaired. After repair_antennas the router
+# refused the ECO's guides as congested (DRT-0352), since a global route from
+# scratch counts the kept wires as well.
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
