@@ -117,3 +117,13 @@ noted; WNS and TNS in ns.
      - 0 (router), 0 (DRC deck)
      - 927,131 um2 of cells, 73.6% with macros
      - ``r10_route.rst``
+   * - r11
+     - ``0ebdf41``
+     - CI from a clean clone (function with coverage, flow to placement, early, floorplan)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r11_ci.rst``
