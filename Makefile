@@ -40,7 +40,7 @@ check-floorplan: place
 ci: model function early check-floorplan
 
 # own checks on the final database, for what signoff does not measure
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 own-checks:
 	@failed=""; \
@@ -56,7 +56,7 @@ own-checks:
 # The own checks run whatever the verdict, and the verdict line is repeated
 # after their output. SIGNOFF OPEN exits 0, so the target then passes if the
 # own checks do.
-signoff: eco
+signoff: final
 	@mkdir -p build/signoff; \
 	failed=""; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \

@@ -127,3 +127,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r11_ci.rst``
+   * - r12
+     - ``66676cd``
+     - timing ECO on the r10 layout, routed; not used
+     - -12.07 (final report)
+     - -1,678
+     - -0.04
+     - 
+     - 0 (router); 59 antenna violations
+     -
+     - ``r12_eco_attempt.rst``

@@ -4,10 +4,11 @@ design = "design.json"
 patience = 4
 
 # -D flow=FOLDER judges a flow run kept in another work folder, and
-# -D layout=base the routed database before the timing ECO
+# -D layout=eco the layout of the timing ECO (make eco), which is not the
+# signed-off layout yet (run r12)
 [vars]
 flow = "build/flow"
-layout = "eco"
+layout = "base"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/pelotas_dse/base/1_2_yosys.v"
