@@ -60,6 +60,16 @@ around the kept wiring:
      - 59
 
 The ECO layout is therefore not used: sign-off stays on the r10 layout
-(``-D layout=base``), whose misses stand in ``signoff/pending``. The next
-version of the script builds the global routes of the unedited design first
-and routes only the touched nets incrementally on top of them.
+(``-D layout=base``), whose misses stand in ``signoff/pending``.
+
+A second version was then tried in a variant of its own: a global route of
+the unedited design first, then ``global_route -start_incremental``, the
+same edits, and ``-end_incremental`` on the 1,537 touched nets. The repair
+came out the same (+0.146 ns setup, 476 hold buffers) and the incremental
+route took about 5 minutes, but the detailed router's first iteration ended
+at 28,902 violations after 14 minutes (10,869 in the first version), and
+the run was stopped there, unfinished. That version is not committed. The
+cause left to find is why the touched nets' wiring conflicts so widely with
+the kept wires; the next step is to look at the first iteration's markers
+before another routing run, and to compare with an ECO that legalizes and
+reroutes only the hold buffers and resized cells of one region.
