@@ -152,3 +152,20 @@ Own checks on the routed database
 The scan shift through all nine chains, the four-state reset simulation
 (no control output unknown after reset) and the floorplan targets hold on
 the routed layout too.
+
+With the pending rows rewritten, ``signoff run --only
+lock,design,slack,electrical,clocks,record,placement,grid,routing`` on the
+same layout gave:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed
+   OPEN  electrical   7 of 19 items passed
+   OPEN  slack        34 of 42 items passed
+   PASS  grid         7 of 7 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  routing      5 of 5 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF PARTIAL pelotas_dse (not signed off)
+
+The whole run was not repeated after the rows changed.
