@@ -99,9 +99,10 @@ export TNS_END_PERCENT    = 100
 
 # routing and fill
 # Setup reads worse on global-route parasitics than after the tree and better
-# again once extracted, so the route stage repairs nothing. The post-tree
-# repair keeps a margin, and the scripted ECO on the routed database takes
-# what extraction leaves.
+# again once extracted, so the route stage repairs nothing. Run r10 shows the
+# cost: weak drivers left on long routed nets (setup -3.68 ns, 92 slew and 57
+# capacitance misses at sign-off), and the ECO meant to take them on the
+# routed database does not serve yet (r12).
 export SKIP_INCREMENTAL_REPAIR = 1
 # The run continues to detailed routing with a small overflow left, which
 # the run record then states; the stock setting stops the run there.

@@ -59,5 +59,9 @@ under back-pressure with line gaps). Survivors 102 and 103 were proved
 equivalent by the mutant check itself (the score counter's mutated sequence
 reaches zero after the same 22 steps; the labeler's early load writes the
 value that the next tick writes). Run r07 has the tool's lines.
+Correction: the tool proves and redraws only the two other mutants of the
+all-module draw (r07, "2 others proved equivalent"). It lists 102 and 103 as
+survivors in r07 and r10, so their equivalence rests on the reasoning above,
+not on a proof.
 ``--only lock,design,bench,coverage`` gives 100% of lines and 99.55% of
 branches; case ``b03`` (the five-ring row) must end with the chain-error bit.

@@ -89,6 +89,8 @@ before any layout existed), which the tool asks to remove.
    PASS  bench        14 of 14 items passed
    PASS  coverage     4 of 4 items passed
    PASS  mutants      2 of 2 items passed
+           note: survivor 102 (control): rtl/corr_score.v:92: bit 1 of the value after 'DIVIDE: begin' inverted, ...
+           note: survivor 103 (control): rtl/labeler.v:510: u_labeler.tick stuck at 1 as the condition of 'if (tick) begin', ...
    PASS  goals        5 of 5 items passed
    FAIL  drc          3 of 4 items passed     (drc_violations 0; stale pending row)
    FAIL  lvs          12 of 13 items passed   (stale pending row)
@@ -126,6 +128,12 @@ before any layout existed), which the tool asks to remove.
      - 0 violations, LVS clean (SRAMs as black boxes), 0, 0 markers
    * - cells
      - 42,531 logic cells (bar 93,000), 58,114 placed, 73.6% utilization with macros
+   * - bench figures
+     - workload 1,084,201 cycles, 1024 x 48 frame 69,617 cycles, two lanes
+   * - coverage
+     - 100% of lines, 99.66% of branches
+   * - mutants
+     - 100% over all modules (30 of 30), 90% in control logic (18 of 20)
 
 The hold misses are scan shift paths into ``u_frame_ctrl`` from the
 correlator, which the routed clock tree skews by more than the post-tree
