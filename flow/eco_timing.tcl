@@ -106,11 +106,11 @@ utl::report "ECO: $delay_count delay cells on the SRAM clock branch"
 global_connect
 
 # The route stage repaired nothing, so slew and capacitance on long routed
-# nets come first, then setup, then hold, with the flow's margins.
+# nets come first, then setup, then hold.
 repair_design_helper
 
 # One register clock pin (u_cp_ref.a_rdata[23]) read 404 ps of slew at typ in
-# the first sign-off run, on a leaf wire that legalization had stretched.
+# the first sign-off run; its leaf net was not examined further.
 repair_clock_nets
 
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance
