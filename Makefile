@@ -87,3 +87,4 @@ revb-model: revb
 
 revb-bench: revb
 	signoff run $(REVB_CONFIG) -D copy=$(REVB) --only lock,design,bench --out build/signoff/revb-bench
+include flow/handoff.mk

@@ -69,11 +69,153 @@ Physical view
 -------------
 
 The pixel inputs are on the west edge and the record output on the east edge,
-on Metal3; AHB-Lite, clocks, resets and test pins are on the south edge, east
-of the ``RP`` macro. Signals use Metal2 to Metal5. The supply pins are on
-TopMetal2; the block's grid is on TopMetal1 and TopMetal2 with Metal5 straps
-across the macros. The static IR-drop limit of 3% per rail is the block's
-share; the chip's own drop comes on top.
+on Metal3. AHB-Lite, clocks, resets and test pins are on the south edge, east
+of the ``RP`` macro. Signals use Metal2 to Metal5. Every pin with its edge,
+layer and position is listed in the pin table (Pelotas-DSE pins), which
+``make pin-table`` generates from the final database.
+
+Supplies
+--------
+
+The block's grid has TopMetal1 straps running north to south and TopMetal2
+straps running west to east, 2.2 um wide at a pitch of 75.6 um, which is the
+platform's own grid. VDD and VSS alternate 37.8 um apart. Metal5 straps cross
+the SRAMs and rise to TopMetal1. The TopMetal1 straps end inside the block,
+and every TopMetal2 strap is a pin along its whole length and reaches both
+the west and the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - TopMetal2 straps
+     - first and last centre (y)
+   * - ``VDD``
+     - 19
+     - 62.74 um, 1423.54 um
+   * - ``VSS``
+     - 20
+     - 24.94 um, 1461.34 um
+
+Because the block uses both top metals, the chip can't feed it from above.
+The chip's grid joins it only at the strap ends on the west and east edges,
+either with its own TopMetal2 straps running on into the block's (a chip grid
+at the same pitch lines up when the block is placed on that pitch) or with a
+ring along those edges. The sign-off settings shared by both revisions
+therefore feed the static IR check at exactly those points, at x = 1.1 um and
+x = 2261.14 um on every strap, 38 points for VDD and 40 for VSS. Note that the strap pins alone would feed every strap
+along its whole length, and the same layout then showed only 0.20% (2.45 mV),
+because no current had to cross the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst static drop
+     - where (um)
+     - limit
+   * - ``VDD``
+     - 5.98 mV (0.50%)
+     - ``clkbuf_0_clk`` (1015.4, 468.2)
+     - 3%
+   * - ``VSS``
+     - 5.08 mV (0.42%)
+     - ``sram_clk_row1`` (976.8, 472.2)
+     - 3%
+
+These figures are from run r10, at 61.8 mW on the workload at the typical
+corner. The worst points lie near the middle of the block, as far from both
+edges as they can be. The 3% per rail is the block's share, and the chip's own
+drop up to the strap ends comes on top. A chip that reaches only one edge
+leaves half the feed points unused, and the block has not been judged that
+way.
+
+Hand-off views
+--------------
+
+The views of a final database are built with::
+
+   make handoff HANDOFF_ODB=build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb HANDOFF_REV=r10
+
+``HANDOFF_ODB`` defaults to the flow's final database, and the GDS is taken
+from beside it. The target never starts the flow. It writes into
+``build/handoff/<HANDOFF_REV>/``, runs ``HANDOFF_JOBS`` OpenROAD sessions at a
+time (3 by default), one thread each, and fails if any session fails. Each
+session's log and time are kept under ``logs/``, and ``SHA256SUMS`` holds the
+checksums of the views and of the database they came from. The views are not
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``pelotas_dse.gds``
+     - the layout, a copy of the flow's GDS
+   * - ``pelotas_dse.lef``
+     - abstract: outline, pins, and an obstruction on every layer from Metal1
+       to TopMetal2 over all of the block but a 10.7 um strip along the north
+       edge, where the block has no shapes
+   * - ``pelotas_dse_<mode>_<corner>.lib``
+     - timing model for the modes ``func`` and ``shift`` at each corner
+   * - ``pelotas_dse.v``, ``pelotas_dse_pg.v``
+     - gate netlist, and the same with supply pins for LVS
+   * - ``pelotas_dse_<corner>.spef``
+     - parasitics at each corner
+   * - ``pelotas_dse_func.sdc``, ``pelotas_dse_shift.sdc``
+     - the block's constraints in each mode
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The kit has no fast SRAM view at -40 C, so the fast views
+use the SRAMs' -55 C Liberty, as the flow does.
+
+Every timing model is written in an OpenROAD session of its own. With the
+slow corner also loaded, the fast model of r10 gave 3.754 ns from ``clk`` to
+``m_rec_tdata[0]``, against 1.621 ns in a session of its own, which would hide
+hold misses at the top. The models are made without the SDC's
+``sg13g2_buf_4`` port drivers, because each input keeps one setup and one hold
+margin and the top adds its own driver. OpenSTA also leaves out port delays,
+loads and derates when it makes a model, so the top applies its own. The block's clock tree is inside the clock-to-output
+delays and the margins. There is a model for each mode because in shift
+``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches every
+``clk`` register. Its recovery and removal arcs then differ by up to 7.3 ns
+at slow. Every other arc is the same in both modes within a picosecond.
+
+The netlists leave out the filler cells and keep the antenna diodes, which the
+SPEF files name. The kit's extraction rules are nominal only, so the
+parasitics are extracted with them as sign-off extracts them and their
+capacitance is scaled by 1.12 at slow and 0.88 at fast (the SPEF's
+``C_UNIT``).
+
+The SDC files are the project's constraints as sign-off reads them, with the
+mode set and the clock tree built, written out by ``write_sdc``. They need no
+helper script. Their port delays refer to a register clock pin inside the
+block (``-reference_pin``), so they serve flat timing with the netlist and
+SPEF, not the Liberty models.
+
+The views of run r10 were built in 73 s with three sessions at a time. Each
+session took 15 to 20 s and under 0.9 GB. These checks were made on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - check
+     - result
+   * - SPEF files against sign-off's parasitics
+     - equal but for the date line
+   * - SDC files against sign-off's effective constraints at typical
+     - equal but for loads written in pF
+   * - OpenSTA on the netlist, typical SPEF and ``func`` SDC only
+     - setup WNS 1.0226 ns, hold WNS -0.2191 ns, as sign-off's typical
+       ``func`` figures
+   * - clock-to-output ``clk`` to ``m_rec_tdata[0]`` at 1 fF, ``func``
+     - 3.619 ns slow, 2.332 ns typical, 1.621 ns fast
+   * - typical ``func`` model written with every derate set to 1.0
+     - identical to the one written with the SDC's derates
+   * - Liberty files and abstract read back into OpenROAD
+     - no error, 220 pins in each
 
 Test
 ----

@@ -90,3 +90,53 @@ reason = "A transfer is taken when htrans[1] is high (NONSEQ or SEQ). Bit 0 only
 module = "correlator"
 text = ["(f_search > 5'd16) ? 5'd16 : f_search"]
 reason = "frame_ctrl already clamps the search range to 16, so f_search never exceeds 16 and the clamping arm is unreachable"
+
+# supply feeds
+# The chip's grid can join this block only at the two ends of its TopMetal2
+# straps (75.6 um pitch, the platform's), on the west and east edges, so every
+# strap is fed there and nowhere else. Fed along their whole length, as the
+# block pins alone would give, the straps hide the drop across the block.
+[power]
+sources.VDD = [
+    ["TopMetal2", 1.1, 62.74], ["TopMetal2", 2261.14, 62.74],
+    ["TopMetal2", 1.1, 138.34], ["TopMetal2", 2261.14, 138.34],
+    ["TopMetal2", 1.1, 213.94], ["TopMetal2", 2261.14, 213.94],
+    ["TopMetal2", 1.1, 289.54], ["TopMetal2", 2261.14, 289.54],
+    ["TopMetal2", 1.1, 365.14], ["TopMetal2", 2261.14, 365.14],
+    ["TopMetal2", 1.1, 440.74], ["TopMetal2", 2261.14, 440.74],
+    ["TopMetal2", 1.1, 516.34], ["TopMetal2", 2261.14, 516.34],
+    ["TopMetal2", 1.1, 591.94], ["TopMetal2", 2261.14, 591.94],
+    ["TopMetal2", 1.1, 667.54], ["TopMetal2", 2261.14, 667.54],
+    ["TopMetal2", 1.1, 743.14], ["TopMetal2", 2261.14, 743.14],
+    ["TopMetal2", 1.1, 818.74], ["TopMetal2", 2261.14, 818.74],
+    ["TopMetal2", 1.1, 894.34], ["TopMetal2", 2261.14, 894.34],
+    ["TopMetal2", 1.1, 969.94], ["TopMetal2", 2261.14, 969.94],
+    ["TopMetal2", 1.1, 1045.54], ["TopMetal2", 2261.14, 1045.54],
+    ["TopMetal2", 1.1, 1121.14], ["TopMetal2", 2261.14, 1121.14],
+    ["TopMetal2", 1.1, 1196.74], ["TopMetal2", 2261.14, 1196.74],
+    ["TopMetal2", 1.1, 1272.34], ["TopMetal2", 2261.14, 1272.34],
+    ["TopMetal2", 1.1, 1347.94], ["TopMetal2", 2261.14, 1347.94],
+    ["TopMetal2", 1.1, 1423.54], ["TopMetal2", 2261.14, 1423.54],
+]
+sources.VSS = [
+    ["TopMetal2", 1.1, 24.94], ["TopMetal2", 2261.14, 24.94],
+    ["TopMetal2", 1.1, 100.54], ["TopMetal2", 2261.14, 100.54],
+    ["TopMetal2", 1.1, 176.14], ["TopMetal2", 2261.14, 176.14],
+    ["TopMetal2", 1.1, 251.74], ["TopMetal2", 2261.14, 251.74],
+    ["TopMetal2", 1.1, 327.34], ["TopMetal2", 2261.14, 327.34],
+    ["TopMetal2", 1.1, 402.94], ["TopMetal2", 2261.14, 402.94],
+    ["TopMetal2", 1.1, 478.54], ["TopMetal2", 2261.14, 478.54],
+    ["TopMetal2", 1.1, 554.14], ["TopMetal2", 2261.14, 554.14],
+    ["TopMetal2", 1.1, 629.74], ["TopMetal2", 2261.14, 629.74],
+    ["TopMetal2", 1.1, 705.34], ["TopMetal2", 2261.14, 705.34],
+    ["TopMetal2", 1.1, 780.94], ["TopMetal2", 2261.14, 780.94],
+    ["TopMetal2", 1.1, 856.54], ["TopMetal2", 2261.14, 856.54],
+    ["TopMetal2", 1.1, 932.14], ["TopMetal2", 2261.14, 932.14],
+    ["TopMetal2", 1.1, 1007.74], ["TopMetal2", 2261.14, 1007.74],
+    ["TopMetal2", 1.1, 1083.34], ["TopMetal2", 2261.14, 1083.34],
+    ["TopMetal2", 1.1, 1158.94], ["TopMetal2", 2261.14, 1158.94],
+    ["TopMetal2", 1.1, 1234.54], ["TopMetal2", 2261.14, 1234.54],
+    ["TopMetal2", 1.1, 1310.14], ["TopMetal2", 2261.14, 1310.14],
+    ["TopMetal2", 1.1, 1385.74], ["TopMetal2", 2261.14, 1385.74],
+    ["TopMetal2", 1.1, 1461.34], ["TopMetal2", 2261.14, 1461.34],
+]

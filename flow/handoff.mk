@@ -1,0 +1,45 @@
+# Pelotas-DSE hand-off: pin table and views for the chip team
+#
+# Both targets read whatever final database HANDOFF_ODB names and never start
+# the flow, so that a hand-off can't rebuild a signed-off layout by accident.
+
+HANDOFF_ODB     ?= build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb
+HANDOFF_GDS     ?= $(HANDOFF_ODB:.odb=.gds)
+HANDOFF_REV     ?= base
+HANDOFF_DIR     ?= build/handoff/$(HANDOFF_REV)
+HANDOFF_JOBS    ?= 3
+PIN_TABLE       ?= doc/pins.rst
+PIN_TABLE_SOURCE ?= $(HANDOFF_ODB)
+
+.PHONY: pin-table handoff
+
+# pin table
+pin-table:
+	@test -f $(HANDOFF_ODB) || { echo "pin-table: no database $(HANDOFF_ODB)"; exit 1; }
+	openroad -python -no_init -no_splash -exit scripts/pin_table.py $(HANDOFF_ODB) $(PIN_TABLE) \
+	    --source "$(PIN_TABLE_SOURCE)" --command "make pin-table"
+
+# views
+# Every timing view is written in an OpenROAD session of its own, one mode
+# and corner each, because with several corners loaded OpenROAD gives the
+# fast model the slow corner's clock-to-output.
+HANDOFF_TIMING = func_slow func_typ func_fast shift_slow shift_typ shift_fast func_sdc shift_sdc
+
+HANDOFF_SESSION = env VIEWS_ODB=$(HANDOFF_ODB) VIEWS_DIR=$(HANDOFF_DIR) sh -c ' \
+	/usr/bin/time -f "$$0: %e s, %M kB" -o $(HANDOFF_DIR)/logs/$$0.time \
+	    env VIEWS_STEP=$$0 openroad -threads 1 -no_init -no_splash -exit flow/write_views.tcl \
+	    > $(HANDOFF_DIR)/logs/$$0.log 2>&1; \
+	status=$$?; cat $(HANDOFF_DIR)/logs/$$0.time; \
+	[ $$status -eq 0 ] || echo "$$0: FAIL (exit $$status), see $(HANDOFF_DIR)/logs/$$0.log"; \
+	exit $$status'
+
+handoff:
+	@test -f $(HANDOFF_ODB) || { echo "handoff: no database $(HANDOFF_ODB)"; exit 1; }
+	@test -f $(HANDOFF_GDS) || { echo "handoff: no GDS $(HANDOFF_GDS)"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/pelotas_dse.gds
+	$(HANDOFF_SESSION) parasitics
+	printf '%s\n' $(HANDOFF_TIMING) | xargs -P $(HANDOFF_JOBS) -n 1 $(HANDOFF_SESSION)
+	cd $(HANDOFF_DIR) && sha256sum $(abspath $(HANDOFF_ODB)) pelotas_dse* > SHA256SUMS
+	@echo "handoff: views of $(HANDOFF_ODB) in $(HANDOFF_DIR)"
