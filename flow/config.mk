@@ -73,6 +73,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/cut_rows.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
+# Wire capacitance from sign-off extraction (flow/set_rc.tcl, run r13)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # placement
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -81,6 +84,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/channel_fence.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/channel_release.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/reset_tree.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export PLACE_PINS_ARGS        = -min_distance 5 -min_distance_in_tracks
 
@@ -98,14 +102,17 @@ export HOLD_SLACK_MARGIN  = 0.05
 export TNS_END_PERCENT    = 100
 
 # routing and fill
-# Setup reads worse on global-route parasitics than after the tree and better
-# again once extracted, so the route stage repairs nothing. Run r10 shows the
-# cost: weak drivers left on long routed nets (setup -3.68 ns, 92 slew and 57
-# capacitance misses at sign-off), and the ECO meant to take them on the
-# routed database does not serve yet (r12).
-export SKIP_INCREMENTAL_REPAIR = 1
-# The run continues to detailed routing with a small overflow left, which
-# the run record then states; the stock setting stops the run there.
+# The route stage repairs slew, capacitance, setup and hold on global-route
+# parasitics. Run r10 skipped it and left weak drivers on long routed nets
+# (setup -3.68 ns, 92 slew and 57 capacitance misses at sign-off). The slew
+# and capacitance margins cover what extraction adds after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+# The incremental routes after each repair may end a track over in a few
+# tiles, so they go on past overflow here, and flow/post_grt.tcl routes every
+# net again and stops the run on any overflow left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export OR_SEED    = 17

@@ -2,8 +2,8 @@
 
 # Runs in the flow variant "eco", on a copy of the base variant's 6_final
 # database, and writes 6_1_fill.odb there, so that the stock final report and
-# GDS steps finish it. Repair works on extracted parasitics, since the
-# route stage repaired nothing and global-route estimates read pessimistic.
+# GDS steps finish it. It is meant for the last few dozen endpoints that the
+# route stage's repair leaves, on extracted parasitics.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -62,56 +62,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 
-# SRAM clock advance on extracted parasitics
-# The branch was trimmed on placement estimates, where the register tree
-# read shorter than routed. Every macro clock that now runs more than
-# advance_tolerance ahead of its 1.0 ns target gets delay cells in front of
-# its leaf buffer (dlygate4sd3 about 0.6 ns, dlygate4sd1 about 0.25 ns at
-# slow), which gives the write paths their time back.
-source $::env(PELOTAS_FLOW_DIR)/clock_report.tcl
-set advance_target 1.0e-9
-set advance_tolerance 0.15e-9
-set register_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    lappend register_times [dict get $corners slow]
-}
-set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $advance_target}]
-set delay_count 0
-foreach leaf [[ord::get_db_block] getInsts] {
-    if {![string match sram_clk_leaf_* [$leaf getName]]} continue
-    set leaf_in [$leaf findITerm A]
-    set latest {}
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-        if {![[$iterm getInst] isBlock]} continue
-        set vertex [lindex [[sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
-        lappend latest [dict get [::clock_arrival::at_vertex $vertex rise 1] clk slow]
-    }
-    set gap [expr {$target - [tcl::mathfunc::max {*}$latest]}]
-    while {$gap > $advance_tolerance} {
-        set master [expr {$gap > 0.45e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-        set gap [expr {$gap - ($master eq "sg13g2_dlygate4sd3_1" ? 0.6e-9 : 0.25e-9)}]
-        set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] sram_clk_eco_delay$delay_count]
-        set net [odb::dbNet_create [ord::get_db_block] sram_clk_eco_delay${delay_count}_net]
-        $net setSigType CLOCK
-        $cell setLocation {*}[$leaf getLocation]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect [$leaf_in getNet]
-        [$cell findITerm X] connect $net
-        $leaf_in disconnect
-        $leaf_in connect $net
-        incr delay_count
-    }
-}
-utl::report "ECO: $delay_count delay cells on the SRAM clock branch"
-global_connect
+# Global routing is opened before any edit, so that the end of the
+# incremental mode routes only the nets that change, on the guides of the
+# rest. A full global route on the routed database (r12) gave the touched
+# nets guides that ignored the kept wires.
+global_route -start_incremental
 
-# The route stage repaired nothing, so slew and capacitance on long routed
-# nets come first, then setup, then hold.
+# slew and capacitance first, then setup, then hold
 repair_design_helper
-
-# One register clock pin (u_cp_ref.a_rdata[23]) read 404 ps of slew at typ in
-# the first sign-off run; its leaf net was not examined further.
-repair_clock_nets
 
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance
 # and the fast one with 0.88, which this extraction does not, so setup and
@@ -151,18 +109,19 @@ foreach net [[ord::get_db_block] getNets] {
     incr ripped
 }
 utl::report "ECO: $ripped nets to route again"
-# A fresh session has no global routes, and the incremental mode spent over
-# 20 minutes on the first ECO's nets, so every net gets guides again. The
-# detailed router keeps the wires of nets that are already routed.
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -or_seed $::env(OR_SEED) -verbose 1
 
-# Antennas are reported, not repaired. After repair_antennas the router
-# refused the ECO's guides as congested (DRT-0352), since a global route from
-# scratch counts the kept wires as well.
+# Rerouted long nets can break the antenna rule again: repair and route once
+# more, as the route stage does.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_antenna.rpt \
+        -or_seed $::env(OR_SEED) -verbose 1
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

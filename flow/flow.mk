@@ -20,12 +20,12 @@ FLOW_RTL = $(if $(wildcard design.json),\
 SYNTH_INPUTS     = $(FLOW_CONFIG) constraints/pelotas_dse.sdc $(FLOW_RTL)
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                    flow/macro_place.tcl flow/cut_rows.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(FLOW_CONFIG) flow/pin_place.tcl flow/channel_fence.tcl flow/channel_release.tcl \
+PLACE_INPUTS     = $(FLOW_CONFIG) flow/set_rc.tcl flow/reset_tree.tcl flow/pin_place.tcl flow/channel_fence.tcl flow/channel_release.tcl \
                    flow/place_repair.tcl flow/rebuffer_chains.tcl flow/scan_stitch.tcl \
                    constraints/pelotas_dse.sdc
 CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl constraints/pelotas_dse.sdc \
                    flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl
-ROUTE_INPUTS     = $(FLOW_CONFIG)
+ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl
 FINAL_INPUTS     = $(FLOW_CONFIG)
 
 .PHONY: synth outline floorplan place cts route final eco test-check-floorplan FORCE

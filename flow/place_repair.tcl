@@ -4,6 +4,7 @@
 # enables then leave several nanoseconds of buffer trees in the placed view.
 # A second pass after removing rebuffer chains leaves buffering out, since
 # that is what strings the chains.
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(PELOTAS_FLOW_DIR)/rebuffer_chains.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -8,6 +8,60 @@ set ::flow_sdc 1
 source $::env(PELOTAS_SDC)
 source $::env(PELOTAS_FLOW_DIR)/sram_clock_branch.tcl
 source $::env(PELOTAS_FLOW_DIR)/rebuffer_chains.tcl
+
+# registers left on branch nets
+# The tree builder hangs a few registers on the nets between its branch
+# buffers, which can run for hundreds of microns (r10: 44 registers, one at
+# 404 ps of clock slew on a 550 um branch wire). Each moves to the nearest
+# leaf with a free fanout slot.
+set block [ord::get_db_block]
+set leaf_nets {}
+set branch_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set branch 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+        set name [[$iterm getInst] getName]
+        if {[string match clkbuf_* $name] || [string match delaybuf_* $name]} {
+            set branch 1
+        } elseif {![string match clkload* $name] && [[$iterm getMTerm] getName] eq "CLK"
+                  && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$branch} {
+        lappend branch_sinks {*}$sinks
+    } elseif {[string match clknet_leaf_* [$net getName]]} {
+        lappend leaf_nets $net
+    }
+}
+set moved 0
+foreach iterm $branch_sinks {
+    if {[string match *_icg [[$iterm getInst] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set best {}
+    set best_distance {}
+    set domain [regsub {^clknet_.*_([a-z]*clk[a-z_]*)$} [[$iterm getNet] getName] {\1}]
+    foreach net $leaf_nets {
+        if {![string match *_$domain [$net getName]] || [llength [$net getITerms]] > 8} continue
+        foreach driver [$net getITerms] {
+            if {[[$driver getMTerm] getIoType] ne "OUTPUT"} continue
+            lassign [[$driver getInst] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+}
+utl::report "Registers moved from branch nets to leaves: $moved of [llength $branch_sinks]"
 estimate_parasitics -placement
 
 # A second pass after removing rebuffer chains leaves setup buffering out,

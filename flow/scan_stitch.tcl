@@ -52,6 +52,27 @@ proc scan_clock_root {iterm roots_name} {
     return $root
 }
 
+# clock gate in front of a clock pin, or "free" for the ungated tree
+proc scan_clock_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach pin [$net getITerms] {
+            if {[[$pin getMTerm] getIoType] ne "OUTPUT"} continue
+            set driver [$pin getInst]
+            set master [[$driver getMaster] getName]
+            if {[regexp {^sg13g2_s?lgcp} $master]} {
+                return [$driver getName]
+            }
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                set next [[$driver findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return free
+}
+
 proc scan_sync_first_stage {inst} {
     return [regexp {(^|\.)u_[A-Za-z0-9_]*sync\.stage1\$} [$inst getName]]
 }
@@ -85,6 +106,32 @@ proc scan_serpentine {records direction row_height} {
     return [lmap item $keyed {lindex $item 2}]
 }
 
+# Within a stretch of a chain, the flops behind each clock gate are taken
+# together, gate by gate in the direction of travel, so that the chain
+# changes tree branch a few times rather than at every band. Run r10 missed
+# hold by 0.22 ns on shift paths from the correlator's gated branch into the
+# ungated one, and needed 586 hold buffers after the tree.
+proc scan_stretch {records direction row_height} {
+    set gates [dict create]
+    foreach record $records {
+        dict lappend gates [lindex $record 3] $record
+    }
+    set keyed {}
+    dict for {gate members} $gates {
+        set ys [lmap record $members {lindex $record 1}]
+        lappend keyed [list [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] $members]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    if {$direction eq "down"} {
+        set keyed [lreverse $keyed]
+    }
+    set order {}
+    foreach item $keyed {
+        lappend order {*}[scan_serpentine [lindex $item 1] $direction $row_height]
+    }
+    return $order
+}
+
 # Flops are split by x into equal groups, one a chain. Each chain climbs the
 # left half of its group and comes down the right half, so that both of its
 # ends lie at the south edge, next to the scan ports.
@@ -99,8 +146,8 @@ proc scan_order {records count row_height} {
         incr start $size
         set half [expr {$size / 2}]
         set order [concat \
-            [scan_serpentine [lrange $group 0 [expr {$half - 1}]] up $row_height] \
-            [scan_serpentine [lrange $group $half end] down $row_height]]
+            [scan_stretch [lrange $group 0 [expr {$half - 1}]] up $row_height] \
+            [scan_stretch [lrange $group $half end] down $row_height]]
         lappend chains [lmap record $order {lindex $record 2}]
     }
     return $chains
@@ -119,7 +166,8 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     dict lappend domains $root [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                     [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+                                     [expr {([$box yMin] + [$box yMax]) / 2}] $inst \
+                                     [scan_clock_gate [$inst findITerm CLK]]]
 }
 if {[llength $strays]} {
     utl::error FLW 941 "[llength $strays] scan flops reach neither clk nor hclk, first: [lindex $strays 0]"
@@ -143,6 +191,7 @@ dict for {domain ports} $chain_plan {
 
         set net [[$block findBTerm "scan_in\[$port\]"] getNet]
         set wire 0
+        set changes 0
         set previous ""
         foreach inst $chain {
             foreach pin {SCD SCE} {
@@ -160,6 +209,9 @@ dict for {domain ports} $chain_plan {
                 $q connect $net
             }
             if {$previous ne ""} {
+                if {[scan_clock_gate [$previous findITerm CLK]] ne [scan_clock_gate [$inst findITerm CLK]]} {
+                    incr changes
+                }
                 lassign [$previous getLocation] x0 y0
                 lassign [$inst getLocation] x1 y1
                 set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -185,8 +237,8 @@ dict for {domain ports} $chain_plan {
         }
         $output connect $net
 
-        utl::report [format "Scan chain %d (%s): %d flops, %.0f um between flops, ends on %s" \
-            $port $domain [llength $chain] [expr {$wire / double($dbu)}] [[lindex $chain end] getName]]
+        utl::report [format "Scan chain %d (%s): %d flops, %.0f um between flops, %d clock gate changes, ends on %s" \
+            $port $domain [llength $chain] [expr {$wire / double($dbu)}] $changes [[lindex $chain end] getName]]
     }
 }
 utl::report "Scan stitching: $stitched flops on [llength [concat {*}[dict values $chain_plan]]] chains"

@@ -148,15 +148,31 @@ proc register_mean {corner} {
 # delay trim, a cell a round in front of each leaf that is still early
 # Delay cells at the slow corner: dlygate4sd3 about 0.6 ns, dlygate4sd1 about
 # 0.25 ns, so a leaf never lands more than about 0.1 ns past the target.
+# A cell is left out where it would take the fast-corner advance under the
+# 0.28 ns that a bare register-to-pin path needs (0.30 ns with margin). The
+# cells run at about half their slow delay at fast; r10 had one macro at
+# 0.26 ns there with the slow trim alone.
+set fast_minimum 0.30e-9
+set fast_delay [dict create sg13g2_dlygate4sd3_1 0.30e-9 sg13g2_dlygate4sd1_1 0.13e-9]
 set added 0
+set held 0
 for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set target [expr {[register_mean slow] - $advance_target}]
+    set fast_mean [register_mean fast]
     set inserted 0
     foreach leaf $leaves {
         set gap [expr {$target - [leaf_arrival $leaf slow]}]
         if {$gap <= $advance_tolerance} continue
         set master [expr {$gap > 0.45e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+        set fast_advance [expr {$fast_mean - [leaf_arrival $leaf fast]}]
+        if {$fast_advance - [dict get $fast_delay $master] < $fast_minimum} {
+            set master sg13g2_dlygate4sd1_1
+            if {$fast_advance - [dict get $fast_delay $master] < $fast_minimum} {
+                incr held
+                continue
+            }
+        }
         insert_before [[lindex $leaf 0] findITerm A] $master sram_clk_delay$added
         incr added
         incr inserted
@@ -165,5 +181,5 @@ for {set round 0} {$round < 12} {incr round} {
     global_connect
     detailed_placement
 }
-utl::report "SRAM clock branch: $added delay cells in $round rounds"
+utl::report "SRAM clock branch: $added delay cells in $round rounds, $held held for the fast-corner advance"
 estimate_parasitics -placement
