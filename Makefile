@@ -88,3 +88,5 @@ revb-model: revb
 revb-bench: revb
 	signoff run $(REVB_CONFIG) -D copy=$(REVB) --only lock,design,bench --out build/signoff/revb-bench
 include flow/handoff.mk
+
+include eco/revb.mk

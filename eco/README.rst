@@ -47,9 +47,9 @@ Generic synthesis of the labeler alone (Yosys ``synth``, no kit cells) gives
 4176 cells for the base and 4170 for revision B, with one flip-flop fewer.
 The flip-flop is ``lane_bits[15][1]``, which feeds only ``q_before`` and so
 only the diagonal term. An ECO that ties ``diag_enable`` low in the routed
-base database leaves that flip-flop in place without loads, so the
-equivalence check against the revision-B RTL must accept one unmatched
-register, or the ECO removes it.
+base database would leave that flip-flop in place without loads, so the ECO
+below removes it, and the revision-B layout then has the same 6,681
+registers as the revision-B synthesis.
 
 Applying it
 -----------
@@ -73,6 +73,127 @@ specification and flow configuration paths keep pointing at the root.
 ``signoff/pelotas_dse_revb.toml`` takes the copy from ``[vars] copy``, and
 ``-D copy=FOLDER`` selects another one. It must be run from the project root.
 
+ECO on the routed base database
+-------------------------------
+
+Revision B is delivered as a functional ECO of the routed base layout, so
+that both revisions share the floorplan, the macros, the pins, the power grid
+and the clock tree. The ECO runs in its own work folder, ``build/revb_flow``,
+as the flow variant ``revb``. It reads the base database and never writes it.
+
+.. code-block:: sh
+
+   make revb-synth      # flow synthesis of the copy, same settings as the base
+   make revb-eco        # patch, place, route, final report and GDS
+   make revb-check      # standard cells changed against the base, at most 300
+   make revb-scan       # scan shift through all nine chains of the ECO layout
+   make revb-signoff    # lock, design, bench, equiv and frozen on the ECO layout
+   make test-eco-cells  # the cell budget check fails where it must
+   make test-eco-patch  # the patch finder rejects a disproved patch
+
+The targets live in ``eco/revb.mk``. ``REVB_BASE_ODB`` names the base
+database (default ``build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb``,
+with its ``.sdc`` beside it), ``REVB_WORK`` the work folder and
+``REVB_CORES`` the threads (4). The first trial ran on a kept copy of the
+run r10 layout::
+
+   make revb-eco REVB_BASE_ODB=/var/cache/pelotas_dse/r10/results/ihp-sg13g2/pelotas_dse/base/6_final.odb
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` finds one.
+It compares the netlist written from the base database with the revision-B
+synthesis. Both are read through Yosys, and every cell is evaluated from its
+Liberty function on 4,096 random patterns. Registers, macros and ports are
+matched by name, because register names survive synthesis and the layout
+flow, and the scan inputs are held as in functional mode (``scan_en`` low).
+Two registers that synthesis merged under different names are paired when
+their next states agree (``u_closing.read_q`` in the base is
+``u_closing.k1_valid`` in revision B). A register that only revision B has
+stops the script, because it would need a place on a clock leaf and in a
+scan chain, which this ECO does not provide.
+
+An endpoint differs when its value over the patterns differs between the
+netlists. On the r10 layout, 162 endpoints differ, all in the labeler
+(``state``, ``own_root``, ``first_label``, ``hot0``, ``hot1`` and the write
+words). The script then looks for one base net in the fan-in of every
+differing endpoint that, given the value of some revision-B net, makes all
+endpoints agree. That is the point where the two designs part. On r10 it is
+the output of ``_58379_``, the gate that forms ``touch`` from the here,
+before and after terms, and the revision-B net is the direct term alone.
+
+The cone of the chosen revision-B net is copied into the base until it
+reaches nets that the base already has. A base net is reused when it has the
+same value over the patterns and is neither almost always 0 nor almost always
+1 (at least 1/64 of the patterns either way), so that two rare terms are not
+taken for each other. A gate output is reused only within 30 um of the
+replaced gate, and a register output from anywhere. Buffers are not copied.
+Where several rectification points would serve, the one with the fewest new
+cells and then the one nearest the registers wins. Several differing groups
+would be taken one point at a time.
+
+The loads of the rectified net move to the copy, and the script sweeps what
+is left without loads. A register that only the base has is removed when
+nothing but its own next-state logic and the scan chain reads it, and its
+chain is joined around it (scan input of the next flop to the net on its own
+scan input). Finally the patched netlist is compared with revision B on 4,096
+fresh patterns, and every endpoint must agree. The equivalence check of
+``signoff`` then proves it.
+
+The patch for r10 has four new cells and removes six:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cells
+     - change
+   * - ``revb_eco_0`` to ``revb_eco_3`` (two ``inv_1``, ``nand2_1``, ``o21ai_1``)
+     - the direct term of ``touch`` from ``s1_bits`` and ``lane_bits[14]``,
+       driving ``_58381_`` in place of ``_58379_``
+   * - ``_58379_``, ``_58373_``, ``_58375_``, ``_58378_``
+     - removed, the old ``touch`` gate and its here, before and after terms
+   * - ``lane_bits[15][1]``, ``_69976_``
+     - removed, the dead flop and its enable mux. Scan chain 2 runs from
+       ``lane_start[7]`` straight to ``s1_last`` and is 795 flops long.
+
+Layout steps
+~~~~~~~~~~~~
+
+``flow/eco_revb.tcl`` runs the patch in OpenROAD on a copy of the base
+(``6_0_base.odb``). It removes the fillers, writes the netlist and the cell
+locations, calls the patch finder, and applies the patch between
+``global_route -start_incremental`` and ``-end_incremental``. The global
+routes of the base are stored in its database, so only the touched nets are
+routed again. New cells start where the replaced gate stood, and
+``detailed_placement`` legalizes them while every cell of the base is
+locked. Every net whose pins changed or moved loses its wire, and
+``detailed_route`` routes those nets. Antenna repair and another detailed
+route follow only if ``check_antennas`` finds a violation, with the base
+cells locked again. Fill, ``global_connect`` and the stock final report and
+GDS steps finish the variant.
+
+Checks
+~~~~~~
+
+``scripts/eco_cells.py`` lists the standard cells that were added, resized,
+moved or removed between the base and the ECO database, fill aside. It fails
+above the budget (300 cells, ``REVB_BUDGET``), if a macro changed, and if a
+database can't be read. ``tests/eco_cells/run.sh`` shows it failing on a
+lowered budget, on 301 shifted cells and on a missing database.
+
+``signoff/pelotas_dse_revb.toml`` judges the ECO layout. ``[files]`` names
+the revision-B synthesis as ``synth`` and the ECO database and GDS, so
+``equiv`` proves the layout's netlist equal to revision B. ``[frozen]``
+compares the layout with the base database (``-D base_odb=FILE``) and keeps
+the outline, the pins and their order, the ports, the placement and the
+clock tree, and every shape from ``TopVia1`` up, where the upper power grid
+lies. Its ``except`` list names the six removed cells, and it holds only for
+the r10 patch. After an ECO on another base database, the list must be
+taken again from ``eco_removed`` in the variant's
+``objects/.../eco_revb/patch.tcl``, since the gate names may differ.
+
 Results
 -------
 
@@ -94,6 +215,19 @@ Results
      - bench fails, 9 of 14 items (below)
    * - patched bench, 8-connected cases, base labeler
      - bench passes, 14 of 14 items
+   * - ``make revb-eco`` on the r10 layout (run r17)
+     - 162 endpoints differ and one point explains them. 4 cells added and
+       6 removed, routed to 0 violations with no antenna violation, 15
+       minutes from synthesis to GDS.
+   * - ``make revb-check``
+     - ``PASS``, 10 standard cells changed, budget 300
+   * - ``make revb-signoff`` on the r10 layout
+     - lock, design, bench, frozen and equiv pass. equiv proves 6,681
+       registers, 103 outputs and 3,132 macro inputs equal to revision B.
+   * - ``make revb-scan``
+     - all nine chains pass, chain 2 with 795 flops
+   * - ``make test-eco-cells``, ``make test-eco-patch``
+     - 4 of 4 and 2 of 2 pass, each failing case failing as it must
 
 The bench compares every record of a frame with the expected file, the run
 records, end records and the summary with its region count, so ``c20``
@@ -132,9 +266,12 @@ runs use frames without a corner contact and pass::
 Not run
 -------
 
-Only lock, design and bench were run on revision B. Coverage, mutants, gate
-simulation and every check after synthesis were not run, and the ECO on the
-routed database does not exist yet. The tick-by-tick model
+On revision B, lock, design and bench were run on the RTL, and equiv,
+frozen, placement, structure, antenna and routing on the ECO of the r10
+layout (run r17). Coverage, mutants, gate simulation, the ``rtl`` check,
+crossings, timing, power, IR drop, DRC and LVS were not run. The ECO has not
+run on the closed base database yet, and its ``[frozen]`` exceptions will
+have to be taken again from that run's patch. The tick-by-tick model
 (``model/labeling_rule.py``) was not run again in the copy. The patch leaves
 it unchanged, and the base ``make model`` already checks it in both
 revisions. The 4-connected exhaustive check covers 4 x 8 masks, and the

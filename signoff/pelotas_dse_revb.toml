@@ -3,10 +3,38 @@ include = ["signoff/pelotas_dse.limits.toml", "signoff/pelotas_dse_common.toml"]
 design = "$copy/design.json"
 patience = 4
 
-# -D copy=FOLDER for a copy made elsewhere under build/
+# -D copy=FOLDER for a copy made elsewhere under build/, -D base_odb=FILE for
+# the routed base database that the ECO started from (a kept run's copy, say),
+# -D revb_flow=FOLDER for an ECO run kept in another work folder
 [vars]
 copy = "build/eco/revb"
+revb_flow = "build/revb_flow"
+base_odb = "build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb"
 
-# [files] and [frozen] come with the ECO: the revision-B synthesized netlist (synth),
-# the ECO-patched routed database (odb) and its GDS (gds), and the base routed
-# database as the start that [frozen] compares against.
+# revision-B synthesis, and the ECO layout of the base (make revb-eco)
+[files]
+synth = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/1_2_yosys.v"
+odb = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_final.odb"
+gds = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_final.gds"
+
+# The ECO may add, remove and reroute logic, but never move a cell of the base,
+# touch the outline, the pins or the upper power grid, or change the clock tree
+# beyond the sinks it drops. The except list is the patch that
+# scripts/eco_patch.py found on the r10 layout (flow variant revb,
+# objects/.../eco_revb/patch.tcl), and must be read again from the patch of
+# every new base database.
+[frozen]
+start = "$base_odb"
+keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = [
+    # the base's touch gate and the three gates that fed it
+    "_58379_",
+    "_58373_",
+    "_58375_",
+    "_58378_",
+    # lane_bits[15][1], read only by the diagonal term, and its enable mux
+    "u_labeler.lane_bits\\[15\\]\\[1\\]$_DFFE_PN0P_",
+    "_69976_",
+]
+reason = "Revision B ties diag_enable low, so the labeler's touch term keeps only its direct products. The patch replaces the base gate that formed touch (_58379_) by four new cells that form the direct term from the registers, and the gates that fed it (_58373_, _58375_, _58378_, the here, before and after terms) are left without loads and removed. lane_bits[15][1] then has no reader, as in the revision-B synthesis, so it and its enable mux (_69976_) are removed and its scan chain is joined from lane_start[7] to s1_last. The flop was a sink of its clock leaf, which is the only change to the clock tree."

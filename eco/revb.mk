@@ -1,0 +1,60 @@
+# Revision B on the routed base database, as the flow variant revb.
+# Included by the Makefile after its revision-B targets.
+
+REVB_WORK     ?= build/revb_flow
+REVB_CORES    ?= 4
+REVB_BASE_ODB ?= build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb
+REVB_BASE_SDC ?= $(REVB_BASE_ODB:.odb=.sdc)
+REVB_BUDGET   ?= 300
+REVB_RESULTS   = $(REVB_WORK)/results/ihp-sg13g2/pelotas_dse/revb
+REVB_OBJECTS   = $(REVB_WORK)/objects/ihp-sg13g2/pelotas_dse/revb
+REVB_ODB       = $(REVB_RESULTS)/6_final.odb
+
+# The copy's RTL, named from the root, in design.json's order
+REVB_RTL = $(shell python3 -c 'import json, os, sys; \
+    print(" ".join(os.path.abspath(name) for name in json.load(open(sys.argv[1]))["files"]))' \
+    $(REVB)/design.json 2>/dev/null)
+
+REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(REVB_WORK) FLOW_VARIANT=revb \
+            NUM_CORES=$(REVB_CORES) VERILOG_FILES="$(REVB_RTL)"
+
+.PHONY: revb-synth revb-eco revb-check revb-scan revb-signoff test-eco-cells test-eco-patch
+
+# synthesis of the patched copy with the base settings
+revb-synth: revb
+	@$(REVB_ORFS) clean_synth >/dev/null
+	$(REVB_ORFS) synth
+
+# ECO, final report and GDS. The base database is only read.
+revb-eco: revb-synth
+	@test -r $(REVB_BASE_ODB) -a -r $(REVB_BASE_SDC) || { echo "no base database at $(REVB_BASE_ODB)"; exit 1; }
+	rm -f $(REVB_RESULTS)/6_*
+	cp $(REVB_BASE_ODB) $(REVB_RESULTS)/6_0_base.odb
+	cp $(REVB_BASE_SDC) $(REVB_RESULTS)/6_0_base.sdc
+	$(REVB_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_0_eco_revb run
+	test -e $(REVB_RESULTS)/6_1_fill.odb
+	$(REVB_ORFS) do-6_report do-gds
+	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
+
+# standard cells added, resized, moved or removed against the base
+revb-check:
+	python3 scripts/eco_cells.py --base $(REVB_BASE_ODB) --eco $(REVB_ODB) --budget $(REVB_BUDGET) \
+	    --report $(REVB_WORK)/eco_cells.txt
+
+# the budget check must fail on a lowered budget and on a patch over it
+test-eco-cells:
+	ECO_BASE_ODB=$(REVB_BASE_ODB) ECO_ODB=$(REVB_ODB) tests/eco_cells/run.sh
+
+# the patch finder must reject a patch that fresh patterns disprove
+test-eco-patch:
+	ECO_BASE_V=$(REVB_OBJECTS)/eco_revb/base.v ECO_REVISED_V=$(REVB_RESULTS)/1_2_yosys.v tests/eco_patch/run.sh
+
+# scan shift through all nine chains of the ECO database
+revb-scan:
+	python3 scripts/scan_shift_sim.py --odb $(REVB_ODB) --work build/eco/revb_scan_shift --jobs $(REVB_CORES)
+
+# logic checks of the ECO layout against the revision-B netlist
+revb-signoff:
+	signoff run $(REVB_CONFIG) -D copy=$(REVB) -D revb_flow=$(REVB_WORK) -D base_odb=$(REVB_BASE_ODB) \
+	    --only lock,design,bench,equiv,frozen -j $(REVB_CORES) --out build/signoff/revb_eco
