@@ -27,6 +27,12 @@ mutants:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
+# equivalence proofs of the two control mutants that no bench run catches,
+# each with a real fault that the same proof must reject
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/formal/run_proofs.sh build/formal
+
 # flow stages (synth, floorplan, place, cts, route, final)
 include flow/flow.mk
 
