@@ -450,15 +450,76 @@ beside each macro's clock pins. The register tree is about 3.4 ns deep at
 slow, because of the die's size and the clock gates, while the branch is
 much shorter. Delay cells in front of each leaf then bring every macro to
 1.0 ns ahead of the mean register clock at slow, to within 0.15 ns. The
-advance at fast is not trimmed and follows from the same cells at about
-0.4 ns, because delay cells and buffers scale alike between the corners. The
-measured arrivals are in the run records.
+advance at fast follows from the same cells at about 0.4 ns, because delay
+cells and buffers scale alike between the corners. A delay cell is left out
+where it would take a macro's fast-corner advance under 0.30 ns (the derived
+0.28 ns with margin). The measured arrivals are in the run records.
 
 The advance also helps the read path: the macro's clock-to-output is 6.36 to
 6.50 ns at slow, so its data reaches the wrapper's register at about 5.5 ns
 on the register clock, leaving about 2.2 ns before setup and uncertainty, and
 about 1.9 ns with the 5% late derate. The write path loses the advance and
 still has about 7 ns, since the macro's setup times are small or negative.
+
+Clock and reset trees
+~~~~~~~~~~~~~~~~~~~~~
+
+The register tree is built by the flow's tree builder with at most eight
+sinks a leaf, since Liberty's fanout limit of 8 holds on clocks too. Clock
+nets route on Metal4 and Metal5 and the tree is balanced on their wire RC.
+A register that the builder leaves on a branch net is moved to the nearest
+leaf with a free slot, because a branch wire can run for hundreds of microns
+(404 ps of clock slew in run r10).
+
+The tree builder splits the die by geometry, so one branch can hold sinks on
+both sides of a macro row. Below TopMetal1 no layer crosses the macros from
+north to south, so the router takes such a branch around through the east
+opening, up to three times its straight length. Register latency on
+global-route parasitics then reaches 4.3 ns against at most 3.2 ns as built
+(run r15), and hold fails by up to 1.9 ns. Routed up to
+TopMetal1 the same tree holds (run r16), but the layer rule forbids that.
+The ``clk`` tree therefore has a trunk that follows the floorplan
+(``flow/clock_trunk.tcl``). Before the tree is built, the sinks are split
+into channel A, channel B and the east column (east of the middle macro rows
+and their halos). A root buffer by the port drives one tap at the centre of
+each region, and the tree builder works only below the taps, the clock gates
+and ``hclk``. The builder does not balance those nets against each other, so
+after the tree, delay cells in front of the first cell of each group (a clock
+gate, or the root of a tap's register tree) bring every group to the latest
+group's mean latency. The register latency is then about 4.0 ns at slow,
+within 0.24 ns after the tree, and the route stage's hold repair needed 51
+buffers where it had stalled without the trunk (run r19).
+
+``rst_n_sync`` reaches about 1,500 registers and must release them all in
+one ``clk`` cycle, with its recovery check at slow. It gets its own tree
+after global placement, before the placement repair: the loads are split by
+recursive bisection into groups of at most eight, each with a buffer at its
+centre, and the same again on the buffers up to a root beside the
+``test_mode`` multiplexer (``sg13g2_buf_4`` at the leaves, ``buf_8`` and
+``buf_16`` above, four levels). The fanout repair alone built a chain that
+crossed the die several times (r10, -0.36 ns of recovery). ``hresetn`` has
+187 loads in the ``hclk`` domain and is left to the repair.
+
+Scan chains
+~~~~~~~~~~~
+
+The nine chains are stitched after the first global placement, by place:
+each ``clk`` chain takes a strip of the die, climbs its west half and comes
+down its east half, so both ends meet the south pins. Within each half the
+flops behind one clock gate are taken together, gate by gate in the
+direction of travel, so that a chain changes tree branch a few times (3 to
+11 a chain) rather than at every band (36 to 292). Shift paths between
+branches are where hold buffers are needed, and the gate grouping took them
+from 631 to 337 after the tree (runs r13 and r14) for 40% more chain wire.
+
+Parasitic estimates
+~~~~~~~~~~~~~~~~~~~
+
+The flow's estimates use the platform's layer table except on Metal5, whose
+capacitance is set to 1.94e-4 pF/um from a fit to sign-off extraction (run
+r13), and on the vias, whose resistances follow sign-off's extraction
+settings. The platform table puts Metal5 at half of every other layer, which
+is why long nets read twice their estimate after routing in r10.
 
 Floorplan
 ---------
@@ -507,9 +568,9 @@ channels (a 44% share, run r06) global routing overflowed in channel A after
 the clock tree; at 52% the labeler side runs at 44% cell density and the rest
 at 63% (run r08). The upper and lower rows stand back to back, so the channels join
 only through the 457 um opening east of the lower row, which carries the
-clock trunk, the resets, the configuration and the closed mask, and which
-also meets the south pins. Metal5 straps run east to west over the macros;
-the grid is on TopMetal1 and TopMetal2.
+resets, the configuration and the closed mask, and which also meets the
+south pins, and is where the clock trunk must cross. Metal5 straps run
+east to west over the macros; the grid is on TopMetal1 and TopMetal2.
 
 RTL freeze
 ~~~~~~~~~~

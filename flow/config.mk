@@ -110,8 +110,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 # The incremental routes after each repair may end a track over in a few
-# tiles, so they go on past overflow here, and flow/post_grt.tcl routes every
-# net again and stops the run on any overflow left.
+# tiles, so they go on past overflow here, and flow/post_grt.tcl stops the
+# run on any overflow left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -194,9 +194,8 @@ utl::report "ECO: $ripped nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
 
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-# The base routes its clock nets up to TopMetal1 (flow/fastroute.tcl).
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt \
-    -or_seed $::env(OR_SEED) -verbose 1 -bottom_routing_layer Metal2 -top_routing_layer TopMetal1]
+    -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$route_args
 
 # antenna repair and routing again, up to three rounds

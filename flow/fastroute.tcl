@@ -1,8 +1,7 @@
 # global routing layers and capacity
 # Clock nets keep to Metal4 and Metal5, whose resistance is a quarter of
-# Metal2's, and the tree is built on their RC (flow/set_rc.tcl). Left on every
-# layer, r14's tree read 2.8 to 5.1 ns of register latency on global-route
-# parasitics, against 2.7 to 3.5 ns on the estimate it was balanced with.
+# Metal2's, and the tree is built on their RC (flow/set_rc.tcl). Signals,
+# clocks included, stay on Metal2 to Metal5 as the specification requires.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # Metal2 carries the pin access of every cell and of the SRAMs, so it keeps

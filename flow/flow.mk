@@ -24,7 +24,7 @@ PLACE_INPUTS     = $(FLOW_CONFIG) flow/set_rc.tcl flow/reset_tree.tcl flow/pin_p
                    flow/place_repair.tcl flow/rebuffer_chains.tcl flow/scan_stitch.tcl \
                    constraints/pelotas_dse.sdc
 CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl constraints/pelotas_dse.sdc \
-                   flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl
+                   flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl flow/clock_trunk.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl
 FINAL_INPUTS     = $(FLOW_CONFIG)
 

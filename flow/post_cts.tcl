@@ -6,6 +6,7 @@
 set ::clock_tree_built 1
 set ::flow_sdc 1
 source $::env(PELOTAS_SDC)
+clock_trunk_balance
 source $::env(PELOTAS_FLOW_DIR)/sram_clock_branch.tcl
 source $::env(PELOTAS_FLOW_DIR)/rebuffer_chains.tcl
 

@@ -1,12 +1,13 @@
-# final global route of every net
+# overflow check at the end of the route stage
 
-# The incremental routes after each repair of the route stage run no rip-up
-# iterations, and r13 ended them with three tiles one track over, so the
-# stage runs them with -allow_congestion. Every net is routed again here with
-# the stage's iterations, and without -allow_congestion the run stops on any
-# overflow that remains.
-global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
+# The incremental routes after each repair of the route stage run with
+# -allow_congestion, since r13 stopped on three tiles one track over after
+# the repair. An incremental round without it is meant to end the run on any
+# overflow left, as r13's did; no run has yet reached it with overflow. A
+# full route of every net here instead (r16, r19) moved repaired nets and
+# cost up to 1 ns of setup on the estimate.
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

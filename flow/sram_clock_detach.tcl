@@ -23,3 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::report "SRAM clock pins taken off the clk net: [llength $::sram_clock_pins]"
+
+# clk trunk, then the tree builder below its taps
+source $::env(PELOTAS_FLOW_DIR)/clock_trunk.tcl
+clock_trunk_build

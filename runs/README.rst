@@ -137,3 +137,73 @@ noted; WNS and TNS in ns.
      - 0 (router); 59 antenna violations
      -
      - ``r12_eco_attempt.rst``
+   * - r13
+     - ``9d7d769``
+     - global route; stopped by overflow after the route stage's repair
+     - -0.008 placed; -3.215 to 0.00 at global route (repair)
+     -
+     - -0.202 at global route, repair stalled (651 endpoints)
+     - 3 tiles after the incremental route
+     - not run
+     -
+     - ``r13_grt_repair.rst``
+   * - r14
+     - ``9d7d769``
+     - global route; stopped on clock skew
+     - -0.559 at global route after repair
+     -
+     - -1.174 at global route (1,328 endpoints)
+     - 0
+     - not run
+     -
+     - ``r14_clock_skew_grt.rst``
+   * - r15
+     - ``9d7d769``
+     - global route; stopped on clock skew (clock nets on Metal4-5)
+     - -0.584 at global route after repair
+     -
+     - -1.860 at global route (1,470 endpoints)
+     - 0
+     - not run
+     -
+     - ``r15_clock_layers.rst``
+   * - r16
+     - working tree, not committed (clock nets up to TopMetal1)
+     - detailed route; stopped, breaks the layer rule
+     - +0.034 at global route after repair
+     -
+     - 13 endpoints, repaired
+     - 0
+     - 1 router violation at iteration 43
+     -
+     - ``r16_clock_topmetal1.rst``
+   * - r17
+     - ``0e87b8d``
+     - revision-B ECO on the r10 layout
+     - -2.84 (final report, as r10)
+     - -310.26
+     -
+     - 
+     - 0 (router)
+     - 10 cells changed
+     - ``r17_revb_eco_trial.rst``
+   * - r18
+     - ``8b9a0a9``
+     - equivalence proofs of mutant survivors 102 and 103
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r18_mutants.rst``
+   * - r19
+     - commit of this record
+     - global route done, detailed route running at the record
+     - -0.155 at global route after repair; -1.17 after the full reroute
+     - -17.42 after the full reroute
+     - repaired (189 endpoints); -0.13 after the full reroute
+     - 0
+     - not reached
+     -
+     - ``r19_clock_trunk.rst``
