@@ -199,10 +199,10 @@ noted; WNS and TNS in ns.
      - ``r18_mutants.rst``
    * - r19
      - commit of this record
-     - global route done, detailed route running at the record
-     - -0.155 at global route after repair; -1.17 after the full reroute
-     - -17.42 after the full reroute
-     - repaired (189 endpoints); -0.13 after the full reroute
+     - global route; rebuilt from ``1a9cd3f`` to the same point, stopped in detailed route
+     - -0.155 at global route after repair; -1.17 at the end of the stage
+     - -17.42 at the end of the stage (-21.21 in the rebuild)
+     - repaired (189 endpoints); -0.13 at the end of the stage (-0.02 in the rebuild)
      - 0
      - not reached
      -

@@ -59,8 +59,26 @@ deepest trees, and every other group is delayed to meet them. A shallower
 tree under the clock gates would give that back.
 
 The full global route that ended the route stage (``flow/post_grt.tcl`` of
-that run) moved repaired nets, and the estimate then read setup -1.17 ns
-(TNS -17.42 ns) and hold -0.13 ns. The script now only checks for overflow
-with an empty incremental round instead; that version has not run yet.
+that run) was followed by an estimate of setup -1.17 ns (TNS -17.42 ns) and
+hold -0.13 ns. A rebuild from commit ``1a9cd3f``, where the script only runs
+an empty incremental round, reproduced the placement and the tree exactly
+(same database checksums and figures) and read setup -1.17 ns (TNS
+-21.21 ns) and hold -0.02 ns at the same point, so the full route was not
+the cause. Between the repair (-0.155 ns) and that point the route stage
+legalizes the repair's cells (up to 73 um of movement), routes them again,
+and repairs antennas (55 jumpers on 52 nets, 59 diodes). Which of these
+costs the 1 ns was not found. The worst path then ran inside the labeler
+with 0.44 ns of clock skew against it:
 
-Not run: detailed routing to its end, the final report, sign-off.
+.. code-block:: text
+
+   Startpoint: u_labeler.back_hit[0]$_DFFE_PN0P_     clock network delay 4.817
+   Endpoint: u_labeler.ds_wb0_data[12]$_DFFE_PP_     clock network delay 4.373
+                                                     -1.171   slack (VIOLATED)
+
+The register clocks read 4.4 to 4.8 ns here against 3.9 to 4.1 ns after the
+tree, so the trunk's estimate still misses global routing by a few tenths.
+The recovery paths of the reset tree met with 2.8 ns to spare.
+
+Not run: detailed routing to its end (the rebuild was stopped in it), the
+final report, sign-off.
