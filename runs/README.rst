@@ -207,3 +207,13 @@ noted; WNS and TNS in ns.
      - not reached
      -
      - ``r19_clock_trunk.rst``
+   * - r20
+     - ``3853c84``
+     - CI from a clean clone (``.ci/run``, empty HOME), passed in 19.5 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
