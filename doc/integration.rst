@@ -123,7 +123,7 @@ because no current had to cross the block.
      - ``sram_clk_row1`` (976.8, 472.2)
      - 3%
 
-These figures are from run r10, at 61.8 mW on the workload at the typical
+These figures are from run r21 on the r10 layout, at 61.8 mW on the workload at the typical
 corner. The worst points lie near the middle of the block, as far from both
 edges as they can be. The 3% per rail is the block's share, and the chip's own
 drop up to the strap ends comes on top. A chip that reaches only one edge
@@ -189,8 +189,8 @@ capacitance is scaled by 1.12 at slow and 0.88 at fast (the SPEF's
 ``C_UNIT``).
 
 The SDC files are the project's constraints as sign-off reads them, with the
-mode set and the clock tree built, written out by ``write_sdc``. They need no
-helper script. Their port delays refer to a register clock pin inside the
+mode set and the clock tree built, written out by ``write_sdc``, and are
+read as they are. Their port delays refer to a register clock pin inside the
 block (``-reference_pin``), so they serve flat timing with the netlist and
 SPEF, not the Liberty models.
 

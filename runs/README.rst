@@ -217,3 +217,13 @@ noted; WNS and TNS in ns.
      -
      -
      -
+   * - r21
+     - ``b5c8c5b``
+     - IR drop of the r10 layout with supplies fed at the strap ends
+     -
+     -
+     -
+     -
+     -
+     - 0.50% VDD, 0.42% VSS
+     - ``r21_supply_feeds.rst``
