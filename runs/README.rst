@@ -227,3 +227,13 @@ noted; WNS and TNS in ns.
      -
      - 0.50% VDD, 0.42% VSS
      - ``r21_supply_feeds.rst``
+   * - r22
+     - commit of this record
+     - route stage of r19's tree, step by step, and repair rounds on its result
+     - -1.17 after the stock stage; -0.12 after three rounds (global route)
+     - -21.21; -0.40 after three rounds
+     - -0.02; +0.05 after three rounds
+     - 0
+     - not reached
+     -
+     - ``r22_route_stage_probe.rst``
