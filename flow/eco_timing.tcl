@@ -11,12 +11,19 @@ set ::flow_sdc 1
 source $::env(PELOTAS_SDC)
 set_thread_count $::env(NUM_CORES)
 
-# Parasitics come from the final report's extraction of the routed database.
-# Extracting in this session would drop the router's patches from the wires,
-# which the detailed router then refuses as non-orthogonal (DRT-1010).
+# Parasitics come from sign-off's own extraction of the routed database, one
+# SPEF a corner (signoff run --only parasitics, make eco-parasitics): the
+# slow corner's is the nominal extraction with capacitance times 1.12, the
+# fast one's times 0.88. r23's final report read the flow's nominal SPEF at
+# -1.05 ns where sign-off read -1.75 ns. Extracting in this session would
+# drop the router's patches from the wires, which the detailed router then
+# refuses as non-orthogonal (DRT-1010).
 proc read_extracted {} {
+    set names [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+        set spef $::env(ECO_SPEF_DIR)/[dict get $names $corner].spef
+        if {![file readable $spef]} { error "ECO: no sign-off SPEF $spef" }
+        read_spef -corner $corner $spef
     }
 }
 
@@ -71,11 +78,10 @@ global_route -start_incremental
 # slew and capacitance first, then setup, then hold
 repair_design_helper
 
-# Sign-off reads the slow corner with 1.12 times the extracted capacitance
-# and the fast one with 0.88, which this extraction does not, so setup and
-# hold keep a wider margin here than in the flow.
+# The nets that repair changes are timed on wire-load estimates until they
+# are routed (EST-0027), so setup keeps a wider margin here than in the flow.
 set ::env(SETUP_SLACK_MARGIN) 0.2
-set ::env(HOLD_SLACK_MARGIN) 0.08
+set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_timing_helper -setup
 repair_timing_helper -hold
 

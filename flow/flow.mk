@@ -88,9 +88,20 @@ final: route $(FLOW_STAMPS)/final.sha
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pelotas_dse/eco
 $(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelotas_dse.sdc))
 
-eco: final $(FLOW_STAMPS)/eco.sha
+# sign-off's extraction of the routed base database, one SPEF a corner, which
+# the ECO times against
+ECO_SPEF_DIR ?= build/signoff/eco_parasitics
+export ECO_SPEF_DIR := $(abspath $(ECO_SPEF_DIR))
+.PHONY: eco-parasitics
+eco-parasitics: final
+	@if [ ! -e $(ECO_SPEF_DIR)/slow_1p08V_125C.spef ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_SPEF_DIR)/slow_1p08V_125C.spef ]; then \
+	    signoff run signoff/pelotas_dse.toml -D layout=base --only parasitics --out $(ECO_SPEF_DIR) >/dev/null; \
+	    test -r $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -r $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef; fi
+
+eco: final eco-parasitics $(FLOW_STAMPS)/eco.sha
 	@if [ ! -e $(ECO_RESULTS)/6_final.gds ] || [ $(FLOW_STAMPS)/eco.sha -nt $(ECO_RESULTS)/6_final.gds ] \
-	    || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_RESULTS)/6_final.gds ]; then \
+	    || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_RESULTS)/6_final.gds ] \
+	    || [ $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -nt $(ECO_RESULTS)/6_final.gds ]; then \
 	    rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/ && \
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
