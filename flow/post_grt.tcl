@@ -7,10 +7,12 @@
 #   after repair_timing, before the reroute     setup -0.55 ns, 37 endpoints
 #   after the reroute of the changed nets       setup -1.17 ns, 64 endpoints
 # With incremental routing open while repair_timing runs, each change is
-# routed as it is made; three such rounds took the same database from -1.17
-# to -0.12 ns (TNS -21.2 -> -0.40 ns) and kept hold at +0.05 ns
-# (flow/probe/route_rounds.tcl). The rounds end before the antenna repair
-# and the overflow check below.
+# routed as it is made. Three such rounds in a new session on that database
+# took it from -1.17 to -0.12 ns (TNS -21.2 -> -0.40 ns), hold +0.05 ns
+# (flow/probe/route_rounds.tcl). Inside the stage's own session, in run r23,
+# the same rounds reached only -0.86 ns (TNS -1.98 ns): each repair ended
+# near -0.1 ns and its reroute took it back to -0.8 ns; the cause is not
+# found. The rounds end before the antenna repair and the overflow check.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
