@@ -237,3 +237,23 @@ noted; WNS and TNS in ns.
      - not reached
      -
      - ``r22_route_stage_probe.rst``
+   * - r23
+     - ``bffef22``
+     - routed to GDS from r19's tree, route stage with repair rounds; whole sign-off
+     - -0.86 at global route; -1.05 final report; -1.749 sign-off (132 endpoints)
+     - -1.98 at global route; -46.46 sign-off
+     - -0.091 fast (sign-off, 3 endpoints, two from one input port)
+     - 0
+     - see record
+     - 73% utilization after routing
+     - ``r23_route.rst``
+   * - r24
+     - ``bffef22``, ``fd7bee9``
+     - timing ECO on r23's routed layout, stopped in detailed routing twice
+     - -1.75 at its start (sign-off SPEF); -0.253 after its repair, before routing
+     - -46.47 at its start
+     -
+     -
+     - 29,393 in the first routing iteration
+     -
+     - ``r24_eco_attempt.rst``
