@@ -257,3 +257,13 @@ noted; WNS and TNS in ns.
      - 29,393 in the first routing iteration
      -
      - ``r24_eco_attempt.rst``
+   * - r25
+     - ``bffef22`` base; ``[frozen]`` text of this record's commit
+     - revision B on r23's layout (functional ECO, 9 cells); logic checks and whole sign-off
+     - -1.749 sign-off (132 endpoints)
+     - -46.91 sign-off
+     - -0.091 fast (sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - 9 cells changed, budget 300
+     - ``r25_revb_on_r23.rst``
