@@ -267,3 +267,13 @@ noted; WNS and TNS in ns.
      - 0 (router and sign-off deck)
      - 9 cells changed, budget 300
      - ``r25_revb_on_r23.rst``
+   * - r26
+     - ``466a576``
+     - CI from a clean clone (``.ci/run``, empty HOME): ran to its last step (check_floorplan, all items passed) in 14 min with no make error; exit code not captured
+     -
+     -
+     -
+     -
+     -
+     -
+     -
