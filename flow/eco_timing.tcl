@@ -80,6 +80,8 @@ repair_design_helper
 
 # The nets that repair changes are timed on wire-load estimates until they
 # are routed (EST-0027), so setup keeps a wider margin here than in the flow.
+# Hold takes the flow's 0.05 ns, since the fast corner's SPEF now carries
+# sign-off's 0.88 scaling that the wider 0.08 ns stood in for.
 set ::env(SETUP_SLACK_MARGIN) 0.2
 set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_timing_helper -setup

@@ -244,7 +244,7 @@ noted; WNS and TNS in ns.
      - -1.98 at global route; -46.46 sign-off
      - -0.091 fast (sign-off, 3 endpoints, two from one input port)
      - 0
-     - see record
+     - 0 (router; sign-off deck, 862 rules, density not checked)
      - 73% utilization after routing
      - ``r23_route.rst``
    * - r24

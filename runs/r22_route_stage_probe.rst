@@ -8,6 +8,16 @@ threads), with a fresh global-route estimate and the 200 worst endpoints
 after every step, and then tries repair rounds on its result
 (``flow/probe/route_rounds.tcl``).
 
+The probe that ran differs from the committed ``flow/probe/route_steps.tcl``
+in three places, changed when it was committed: its slack print gave the
+value in seconds (it printed -0.000, so the table below is read from the
+200-endpoint reports, not from that print); it wrote the worst path to
+``u_labeler.ds_wb0_data[12]`` where the committed one writes the worst path
+overall; and it sourced the ``flow/post_grt.tcl`` of that time, whose
+content (one incremental round, then the slack reports) the committed probe
+now holds inline, since ``flow/post_grt.tcl`` has changed since.
+``flow/probe/route_rounds.tcl`` is the script that ran, with comments added.
+
 Step by step
 ------------
 

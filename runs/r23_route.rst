@@ -29,8 +29,22 @@ with no overflow. In each round repair_timing's own table ends between
 -0.16 and -0.085 ns, and the reroute after detailed_placement takes it back
 to -0.76 to -0.93 ns, always on ``u_labeler.ds_wb0_data[12]``. The same three
 rounds run in a fresh session on this stage's ``5_1_grt.odb``
-(``flow/probe/route_rounds.tcl``) read -0.087 ns after the first repair and
--0.114 ns after its reroute (-0.114 ns, TNS -0.16 ns after three). So the
+(``flow/probe/route_rounds.tcl``, four threads, on a copy of the database)
+read -0.087 ns after the first repair and -0.114 ns after its reroute
+(-0.114 ns, TNS -0.16 ns after three):
+
+.. code-block:: text
+
+   SNAP r0 wns -0.859 tns -1.98 hold 0.050
+   SNAP r1_rt wns -0.087 tns -0.14 hold 0.050
+   SNAP r1_reroute wns -0.114 tns -0.22 hold 0.050
+   SNAP r2_rt wns -0.088 tns -0.14 hold 0.050
+   SNAP r2_reroute wns -0.176 tns -0.92 hold 0.050
+   SNAP r3_rt wns -0.098 tns -0.13 hold 0.050
+   SNAP r3_reroute wns -0.114 tns -0.16 hold 0.050
+
+This probe decided nothing in the flow; it is recorded here, not as a run
+of its own. So the
 rounds inside the stage session lose to their reroute what the same rounds
 in a new session keep; the cause is not found. r22's probe was also a new
 session, which is why ``flow/post_grt.tcl`` quotes -0.12 ns for the rounds.

@@ -29,9 +29,12 @@ sign-off run, which extracted this layout):
    [INFO DRT-0199]   Number of violations = 29393.    (first iteration, 21 min)
 
 The start equals sign-off's figures, so the ECO now times what sign-off
-times. Its setup repair runs with ``-match_cell_footprint`` (from the final
-stage's settings), so it only resizes within a footprint and inserts no
-buffer; it left -0.253 ns on two endpoints before routing.
+times. Its repair runs with ``-match_cell_footprint``: the platform sets
+``MATCH_CELL_FOOTPRINT = 1``, which the ECO's session inherits, while the
+route stage's repair_timing ran without the flag. So the ECO resizes only
+within a footprint; its setup repair resized 127 cells and inserted no
+buffer, for a reason not read. It left -0.253 ns on two endpoints before
+routing.
 
 Detailed routing did not behave as an ECO: the router read all 486,087
 guides, and its first iteration ended at 29,393 violations after 21 minutes
