@@ -73,7 +73,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/cut_rows.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
-# Wire capacitance from sign-off extraction (flow/set_rc.tcl, run r13)
+# Wire capacitance from sign-off extraction (flow/set_rc.tcl, run r13), scaled
+# a corner at a time as sign-off scales it
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # placement
@@ -89,7 +90,9 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export PLACE_PINS_ARGS        = -min_distance 5 -min_distance_in_tracks
 
 # clock tree
-export CTS_CLUSTER_SIZE       = 8
+# Clusters of 7 leave every leaf a free slot under the Liberty fanout limit
+# of 8, for the registers that flow/post_cts.tcl moves off branch nets.
+export CTS_CLUSTER_SIZE       = 7
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -114,5 +117,6 @@ export CAP_MARGIN  = 20
 # run on any overflow left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/pre_drt.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export OR_SEED    = 17

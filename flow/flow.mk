@@ -25,7 +25,7 @@ PLACE_INPUTS     = $(FLOW_CONFIG) flow/set_rc.tcl flow/reset_tree.tcl flow/pin_p
                    constraints/pelotas_dse.sdc
 CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl constraints/pelotas_dse.sdc \
                    flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl flow/clock_trunk.tcl
-ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl
+ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl flow/pre_drt.tcl flow/fastroute.tcl flow/set_rc.tcl
 FINAL_INPUTS     = $(FLOW_CONFIG)
 
 .PHONY: synth outline floorplan place cts route final eco test-check-floorplan FORCE

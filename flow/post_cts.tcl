@@ -14,7 +14,11 @@ source $::env(PELOTAS_FLOW_DIR)/rebuffer_chains.tcl
 # The tree builder hangs a few registers on the nets between its branch
 # buffers, which can run for hundreds of microns (r10: 44 registers, one at
 # 404 ps of clock slew on a 550 um branch wire). Each moves to the nearest
-# leaf with a free fanout slot.
+# leaf with a free fanout slot. With leaves built full (clusters of 8, the
+# Liberty fanout limit), r23 found the nearest free leaf 650 um from one
+# register (u_closing.cl_x[8], 153.87 ps at typ, limit 150 ps). Leaves are
+# now built with clusters of 7 (flow/config.mk), so every leaf has a slot,
+# and the longest move is reported.
 set block [ord::get_db_block]
 set leaf_nets {}
 set branch_sinks {}
@@ -39,6 +43,8 @@ foreach net [$block getNets] {
     }
 }
 set moved 0
+set longest_move 0
+set longest_name none
 foreach iterm $branch_sinks {
     if {[string match *_icg [[$iterm getInst] getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
@@ -58,11 +64,20 @@ foreach iterm $branch_sinks {
         }
     }
     if {$best eq ""} continue
+    if {$best_distance > $longest_move} {
+        set longest_move $best_distance
+        set longest_name [[$iterm getInst] getName]
+    }
     $iterm disconnect
     $iterm connect $best
     incr moved
 }
 utl::report "Registers moved from branch nets to leaves: $moved of [llength $branch_sinks]"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+utl::report "Longest move to a leaf driver: [format %.1f [expr {double($longest_move) / $dbu}]] um ($longest_name)"
+if {$longest_move > 200 * $dbu} {
+    utl::warn FLW 901 "post_cts.tcl: a register moved more than 200 um to its leaf"
+}
 estimate_parasitics -placement
 
 # A second pass after removing rebuffer chains leaves setup buffering out,
