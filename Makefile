@@ -59,19 +59,62 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS"
 
-# The own checks run whatever the verdict, and the verdict line is repeated
-# after their output. SIGNOFF OPEN exits 0, so the target then passes if the
+# The layout that is signed off, as signoff/pelotas_dse.toml names it: base
+# (the flow's final database) or eco (the timing ECO of make eco). Revision B
+# starts from the same database.
+SIGNOFF_LAYOUT := $(shell sed -n 's/^layout *= *"\(.*\)"/\1/p' signoff/pelotas_dse.toml)
+SIGNOFF_ODB     = $(FLOW_WORK)/results/ihp-sg13g2/pelotas_dse/$(SIGNOFF_LAYOUT)/6_final.odb
+REVB_BASE_ODB  ?= $(SIGNOFF_ODB)
+ifeq ($(SIGNOFF_LAYOUT),eco)
+SIGNOFF_BUILD = eco
+else
+SIGNOFF_BUILD = final
+endif
+# make signoff RECORD=--record writes the figures to runs/signoff.csv
+RECORD ?=
+RELEASE ?=
+
+# Both revisions are built and judged, each with the project's own checks.
+# The own checks run whatever the verdict, and each verdict line is repeated
+# after their output. SIGNOFF OPEN exits 0, so a revision then passes if its
 # own checks do.
-signoff: final
+.PHONY: signoff-base signoff-revb release
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory signoff-revb || failed="$$failed revb"; \
+	for log in build/signoff/full.log build/signoff/revb_full.log; do \
+	    echo "$$log: $$(grep '^SIGNOFF' $$log 2>/dev/null | tail -n 1)"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff PASS (see the verdict lines above)"
+
+signoff-base: $(SIGNOFF_BUILD)
 	@mkdir -p build/signoff; \
 	failed=""; \
-	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	signoff run $(CONFIG) $(RECORD) $(RELEASE) -j $(NUM_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(SIGNOFF_ODB) || failed="$$failed own-checks"; \
 	verdict=$$(grep '^SIGNOFF' build/signoff/full.log | tail -n 1); \
 	[ -n "$$verdict" ] || failed="$$failed verdict"; \
-	echo "$${verdict:-no verdict in build/signoff/full.log}"; \
-	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi
+	echo "base: $${verdict:-no verdict in build/signoff/full.log}"; \
+	if [ -n "$$failed" ]; then echo "signoff-base FAIL:$$failed"; exit 1; fi
+
+signoff-revb: revb-eco
+	@mkdir -p build/signoff; \
+	failed=""; \
+	signoff run $(REVB_CONFIG) -D copy=$(REVB) -D revb_flow=$(REVB_WORK) -D base_odb=$(REVB_BASE_ODB) \
+	    $(RECORD) $(RELEASE) -j $(NUM_CORES) --out build/signoff/revb_full 2>&1 | tee build/signoff/revb_full.log; \
+	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory revb-check || failed="$$failed revb-check"; \
+	$(MAKE) --no-print-directory revb-scan || failed="$$failed revb-scan"; \
+	verdict=$$(grep '^SIGNOFF' build/signoff/revb_full.log | tail -n 1); \
+	[ -n "$$verdict" ] || failed="$$failed verdict"; \
+	echo "revb: $${verdict:-no verdict in build/signoff/revb_full.log}"; \
+	if [ -n "$$failed" ]; then echo "signoff-revb FAIL:$$failed"; exit 1; fi
+
+# the release bars on both revisions, once make signoff has passed
+release:
+	$(MAKE) --no-print-directory signoff RELEASE=--release
 
 clean:
 	rm -rf build/flow build/signoff build/own

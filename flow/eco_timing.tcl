@@ -3,7 +3,8 @@
 # Runs in the flow variant "eco", on a copy of the base variant's 6_final
 # database, and writes 6_1_fill.odb there, so that the stock final report and
 # GDS steps finish it. It is meant for the last few dozen endpoints that the
-# route stage's repair leaves, on extracted parasitics.
+# route stage's repair leaves, on extracted parasitics, and routes the whole
+# block again from its guides (about 90 minutes at eight threads).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -75,6 +76,12 @@ remove_fillers
 # nets guides that ignored the kept wires.
 global_route -start_incremental
 
+# The platform sets MATCH_CELL_FOOTPRINT = 1, which this session inherits and
+# the route stage's repair does not: with it the ECO of r24 resized 127 cells
+# and inserted no setup buffer, and left -0.253 ns. Every signal net is
+# routed again below, so buffers and any size are allowed here.
+unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
+
 # slew and capacitance first, then setup, then hold
 repair_design_helper
 
@@ -103,25 +110,38 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# rip up every net whose pins changed or moved
-set ripped 0
+# count the nets whose pins changed or moved
+set changed 0
 set after [net_signatures]
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    incr changed
+}
+utl::report "ECO: $changed nets with changed or moved pins"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Every signal and clock wire is destroyed and detailed routing starts again
+# from the guides, which global routing kept for the unchanged nets and made
+# for the changed ones. With only the changed nets ripped up, r24's router
+# read all guides anyway and ended its first iteration at 29,393 violations
+# after 21 minutes (r23's full route: 9,758 after 7 minutes, 0 after 86), so
+# a full detailed route is the one seen to converge on this block.
+set ripped 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr ripped
     }
-    incr ripped
 }
-utl::report "ECO: $ripped nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+utl::report "ECO: wires of $ripped nets destroyed, all to route again"
 
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -or_seed $::env(OR_SEED) -verbose 1
+    -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1
 
 # Rerouted long nets can break the antenna rule again: repair and route once
 # more, as the route stage does.
