@@ -81,6 +81,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.66
+# One site of padding on each side of every cell in global placement. In r27
+# the placer packed the labeler against the pin edges of u_eq1 and u_ds0 and
+# the repairs filled three 50 um tiles there to 93-97% of their rows, while
+# channel A as a whole was about half full; detailed routing then spent ten
+# iterations on Metal2 shorts in those tiles (1,018 markers left). Padding
+# in global placement only spreads such clusters; legalization still packs.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/channel_fence.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pin_place.tcl

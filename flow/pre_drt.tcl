@@ -36,9 +36,10 @@ proc pelotas_rounds_report {tag} {
 pelotas_rounds_report start
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    if {$round == 1} {
-        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-    }
+    # Slew and capacitance in every round: in r27, with repair_design in the
+    # first round only, two SRAM pins were left at their slew limit on a net
+    # that a later round's reroute lengthened.
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
     repair_timing -setup_margin $::pelotas_rounds_setup_margin \
         -hold_margin $::pelotas_rounds_hold_margin -repair_tns 100 -verbose
     detailed_placement
