@@ -277,3 +277,23 @@ noted; WNS and TNS in ns.
      -
      -
      -
+   * - r27
+     - ``c97cbef``
+     - whole flow from synthesis with sign-off's corner scaling and the repair rounds before detailed routing; stopped in detailed routing (iteration 12)
+     - -0.39 end of route stage; -0.028 before detailed routing (global route, slow at 1.12 times capacitance)
+     - -2.76; -0.03 before detailed routing
+     - +0.05 (flow, both corners)
+     - 0
+     - 857 router markers after iteration 11, in one labeler cluster of channel A
+     - 93-97% cell area in three 50 um tiles
+     - ``r27_route.rst``
+   * - r28
+     - ``c97cbef`` with a make setting
+     - probes on r27's placement: clusters of 8 (r28a), global-placement padding of one site (r28c), four threads
+     - r28a: -0.932 before detailed routing
+     -
+     -
+     - 0
+     - r28a: 19,920 in the first routing iteration (r27: 19,454)
+     -
+     - ``r27_route.rst``

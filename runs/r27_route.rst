@@ -84,6 +84,11 @@ the first iteration, 0 after 5,165 s):
    8            2,162       15 min
    9            1,273       28 min
    10           1,018       12 min
+   11             857       15 min
+
+The run was stopped in iteration 12, 2 h 37 min into detailed routing: at
+about 15% fewer markers an iteration and 10 to 28 minutes each, it would
+not have ended within the session.
 
 The markers (``5_route_drc.rpt-5``, ``-10``) are shorts and spacing, 60% on
 Metal2, and all but a few lie in one area of channel A: x 1400 to 1700 um,
@@ -103,3 +108,39 @@ labeler against the pin edges of the macros it reads, and the repairs
 labeler's paths) fill those rows to 93 to 97%. Global routing sees no
 overflow there, since its Metal2 and Metal3 adjustments count tracks, not
 pin access.
+
+Probes on r27's database
+------------------------
+
+Both ran beside r27 at four threads, each from a copy of r27's work folder
+with the stages from the clock tree (r28a) or placement (r28c) on removed,
+and a setting given on make's command line; neither changed a committed
+file.
+
+r28a, ``CTS_CLUSTER_SIZE=8`` (r23's value), to see whether the extra leaves
+of clusters of 7 and their Metal4/Metal5 clock wires crowd channel A:
+
+.. code-block:: text
+
+   Longest move to a leaf driver: 724.1 um (u_closing.cl_x\[8\]$_DFFE_PN0P_)
+   route stage: usage 29.50% (r27 29.65%), setup -0.61 ns at its end
+   pre-route round 1..3: setup -0.932 ns (u_correlator.g_lane[1].u_score.remainder[8]), TNS -15.68 ns
+   detailed routing, iteration 0: 19,920 violations (r27: 19,454)
+
+So the cluster size is not the cause of the markers, and clusters of 8 give
+back the long move of the register that missed its clock slew in r23. The
+probe was stopped in iteration 1. Its rounds did not close a correlator path
+that r27's closed; that was not read further.
+
+Reading
+-------
+
+- Scaling the flow's capacitance as sign-off scales it took the route
+  stage from -1.17 to -0.39 ns (it now repairs what sign-off will see), and
+  the rounds in a new session then reached -0.028 ns, against -0.86 ns in
+  r23's stage session. This is the first run whose timing before detailed
+  routing was near its target at sign-off's corner.
+- Detailed routing is now the bar: the labeler's cluster at the pin edges
+  of ``u_eq1`` and ``u_ds0``. The next run (r29) adds one site of padding
+  on each side of every cell in global placement and repair_design in every
+  pre-route round.
