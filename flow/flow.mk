@@ -90,12 +90,14 @@ $(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelo
 
 # sign-off's extraction of the routed base database, one SPEF a corner, which
 # the ECO times against
-ECO_SPEF_DIR ?= build/signoff/eco_parasitics
+# (signoff writes them under its --out folder, in parasitics/)
+ECO_SPEF_OUT ?= build/signoff/eco_parasitics
+ECO_SPEF_DIR ?= $(ECO_SPEF_OUT)/parasitics
 export ECO_SPEF_DIR := $(abspath $(ECO_SPEF_DIR))
 .PHONY: eco-parasitics
 eco-parasitics: final
 	@if [ ! -e $(ECO_SPEF_DIR)/slow_1p08V_125C.spef ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_SPEF_DIR)/slow_1p08V_125C.spef ]; then \
-	    signoff run signoff/pelotas_dse.toml -D layout=base --only parasitics --out $(ECO_SPEF_DIR) >/dev/null; \
+	    signoff run signoff/pelotas_dse.toml -D layout=base --only parasitics --out $(ECO_SPEF_OUT) >/dev/null; \
 	    test -r $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -r $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef; fi
 
 eco: final eco-parasitics $(FLOW_STAMPS)/eco.sha

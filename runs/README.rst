@@ -290,10 +290,20 @@ noted; WNS and TNS in ns.
    * - r28
      - ``c97cbef`` with a make setting
      - probes on r27's placement: clusters of 8 (r28a), global-placement padding of one site (r28c), four threads
-     - r28a: -0.932 before detailed routing
-     -
-     -
+     - r28a: -0.932, r28c: +0.056 before detailed routing
+     - r28c: 0.00
+     - r28a, r28c: +0.05 (flow)
      - 0
-     - r28a: 19,920 in the first routing iteration (r27: 19,454)
+     - first routing iteration: r28a 19,920, r28c 13,686 (r27: 19,454)
      -
      - ``r27_route.rst``
+   * - r29
+     - ``062a489``
+     - whole flow with global-placement padding, routed to GDS (2,926 s); sign-off's timing and layout groups
+     - +0.056 before detailed routing; +0.390 sign-off (slow)
+     - 0.00 before detailed routing; 0 sign-off
+     - -0.117 slow, -0.067 typ, -0.038 fast (sign-off, 24/20/22 endpoints, SRAM data inputs)
+     - 0
+     - 0 after 4 iterations (router), 23 min
+     - 
+     - ``r29_route.rst``

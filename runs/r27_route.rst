@@ -132,6 +132,23 @@ back the long move of the register that missed its clock slew in r23. The
 probe was stopped in iteration 1. Its rounds did not close a correlator path
 that r27's closed; that was not read further.
 
+r28c, ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1`` (one site of padding on
+each side of every cell in global placement; detailed placement keeps none),
+against the cluster that the markers point at:
+
+.. code-block:: text
+
+   Longest move to a leaf driver: 161.8 um (u_ld_def.a_rdata\[10\]$_DFF_P_)
+   route stage: usage 28.70% (r27 29.65%), setup -0.13 ns, TNS -0.82 ns at its end
+   pre-route round 1: setup 0.056 ns, TNS 0.00 ns, hold 0.050 ns
+   pre-route round final: setup 0.056 ns, TNS 0.00 ns, hold 0.050 ns
+   detailed routing, iteration 0: 13,686 violations (r27: 19,454)
+
+Padding spread the cluster, shortened the wires (global-route usage down by
+a point) and met setup before detailed routing. It was stopped in iteration
+1 once r29, the same setting committed and run at eight threads, had reached
+the same figures up to there.
+
 Reading
 -------
 

@@ -3,12 +3,13 @@ include = ["signoff/pelotas_dse.limits.toml", "signoff/pelotas_dse_common.toml"]
 design = "design.json"
 patience = 4
 
-# -D flow=FOLDER judges a flow run kept in another work folder, and
-# -D layout=eco the layout of the timing ECO (make eco), which is not the
-# signed-off layout yet (run r12)
+# -D flow=FOLDER judges a flow run kept in another work folder. The layout
+# judged is the timing ECO's (make eco, flow variant eco), which repairs the
+# hold misses on SRAM data inputs that sign-off's extraction shows on the
+# route stage's layout (runs r29, r31); -D layout=base judges that one.
 [vars]
 flow = "build/flow"
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/pelotas_dse/base/1_2_yosys.v"
