@@ -30,7 +30,24 @@ Clocks and resets
 both run at 25 MHz. ``rst_n`` may be asserted at any time and released
 asynchronously; ``hresetn`` must be released on an ``hclk`` edge, as AMBA
 requires, because it is timed as a synchronous release. Each reset clears
-only its own domain, so they may come in any order.
+only its own domain, so they may come in any order. The minimum lengths are
+3 ``clk`` cycles for ``rst_n`` and 1 ``hclk`` cycle for ``hresetn``
+(Pelotas-DSE interface, Resets).
+
+Both clocks are distributed inside the block by its own trees, so the chip
+delivers each to its port only. The port budgets below count from the mean
+clock arrival at the block's registers, which the chip's tree must allow
+for: in the flow's report after the tree of run r29, the ``clk`` registers
+are reached 4.099 to 4.391 ns after the port at slow (mean 4.231 ns) and
+1.8 to 2.0 ns at fast, the ``hclk`` registers about 0.85 ns at slow. The
+``clk`` tree has a trunk of its own (a root buffer by the port, one tap per
+region, delay cells that align the gated groups), and the SRAM clock pins
+hang on a separate branch from the same port whose delay cells are trimmed
+so that each SRAM is clocked about 1.0 ns ahead of the mean register clock
+at slow (0.93 to 1.10 ns in r29, 0.44 to 0.52 ns at fast); their read data
+then has that much more of the cycle. The SRAMs' data inputs need up to
+0.98 ns of hold at slow, which is why the ECO of run r31 added hold buffers
+on them.
 
 Timing at the ports
 -------------------
@@ -135,9 +152,12 @@ Hand-off views
 
 The views of a final database are built with::
 
-   make handoff HANDOFF_ODB=build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb HANDOFF_REV=r10
+   make handoff HANDOFF_ODB=build/flow/results/ihp-sg13g2/pelotas_dse/eco/6_final.odb HANDOFF_REV=base
+   make handoff HANDOFF_ODB=build/revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_final.odb HANDOFF_REV=revb
 
-``HANDOFF_ODB`` defaults to the flow's final database, and the GDS is taken
+The signed-off base layout is the timing ECO's (flow variant ``eco``), and
+revision B's is the functional ECO on it. ``HANDOFF_ODB`` defaults to the
+route stage's final database (flow variant ``base``), and the GDS is taken
 from beside it. The target never starts the flow. It writes into
 ``build/handoff/<HANDOFF_REV>/``, runs ``HANDOFF_JOBS`` OpenROAD sessions at a
 time (3 by default), one thread each, and fails if any session fails. Each
@@ -216,6 +236,28 @@ session took 15 to 20 s and under 0.9 GB. These checks were made on them:
      - identical to the one written with the SDC's derates
    * - Liberty files and abstract read back into OpenROAD
      - no error, 220 pins in each
+
+Revisions
+---------
+
+Revision B (4-connected labeling: two defects that touch only at a corner
+become two repair shapes) is a functional ECO on the base layout: 3 cells
+added and 6 removed, the same outline, macros, pins, power grid and clock
+tree (Revision B: 4-connected labeling). Both revisions have the same ports, pin
+positions, budgets and views; the chip chooses one by taking that
+revision's GDS, netlist and views. Nothing in the block selects a revision
+at run time.
+
+Known limits
+------------
+
+- Both revisions were signed off on the layouts of runs r31 and r32,
+  which were built in sequence on one work folder; ``make signoff`` has
+  not yet rebuilt them from a clean checkout in one command.
+- The static IR figures depend on the chip feeding the TopMetal2 strap
+  ends on both the west and the east edge (Supplies).
+- The labeler handles defect regions within its chain limit
+  (Pelotas-DSE block specification, Chain limit).
 
 Test
 ----

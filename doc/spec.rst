@@ -464,12 +464,14 @@ still has about 7 ns, since the macro's setup times are small or negative.
 Clock and reset trees
 ~~~~~~~~~~~~~~~~~~~~~
 
-The register tree is built by the flow's tree builder with at most eight
-sinks a leaf, since Liberty's fanout limit of 8 holds on clocks too. Clock
-nets route on Metal4 and Metal5 and the tree is balanced on their wire RC.
-A register that the builder leaves on a branch net is moved to the nearest
-leaf with a free slot, because a branch wire can run for hundreds of microns
-(404 ps of clock slew in run r10).
+The register tree is built by the flow's tree builder with at most seven
+sinks a leaf, under Liberty's fanout limit of 8, which holds on clocks too.
+Clock nets route on Metal4 and Metal5 and the tree is balanced on their wire
+RC. A register that the builder leaves on a branch net is moved to the
+nearest leaf with a free slot, because a branch wire can run for hundreds of
+microns (404 ps of clock slew in run r10). Leaves of seven keep a slot free
+in every leaf for these moves: with leaves of eight the nearest free leaf
+lay 650 to 724 um away (runs r23, r28), with seven at most 224.5 um (r27).
 
 The tree builder splits the die by geometry, so one branch can hold sinks on
 both sides of a macro row. Below TopMetal1 no layer crosses the macros from

@@ -307,3 +307,13 @@ noted; WNS and TNS in ns.
      - 0 after 4 iterations (router), 23 min
      - 
      - ``r29_route.rst``
+   * - r31
+     - ``323133f``
+     - timing ECO on r29 (sign-off SPEF, 63 hold and 10 slew buffers, whole block routed again); whole sign-off
+     - +0.155 sign-off (slow)
+     - 0
+     - +0.051 fast, +0.075 typ, +0.096 slow (sign-off)
+     - 0
+     - 0 (router; sign-off deck, 862 rules, density not checked)
+     - 56.25% starting utilization (own check)
+     - ``r31_eco.rst``; SIGNOFF PASS

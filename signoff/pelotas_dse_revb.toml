@@ -20,9 +20,9 @@ gds = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_final.gds"
 # The ECO may add, remove and reroute logic, but never move a cell of the base,
 # touch the outline, the pins or the upper power grid, or change the clock tree
 # beyond the sinks it drops. The except list is the patch that
-# scripts/eco_patch.py found on the r23 layout (flow variant revb,
-# objects/.../eco_revb/patch.tcl; the same six cells as on r10's), and must
-# be read again from the patch of every new base database.
+# scripts/eco_patch.py found on the r31 layout (flow variant revb,
+# objects/.../eco_revb/patch.tcl; the same six cells as on r10's and r23's),
+# and must be read again from the patch of every new base database.
 [frozen]
 start = "$base_odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
@@ -37,4 +37,4 @@ except = [
     "u_labeler.lane_bits\\[15\\]\\[1\\]$_DFFE_PN0P_",
     "_69976_",
 ]
-reason = "Revision B ties diag_enable low, so the labeler's touch term keeps only its direct products. The patch replaces the base gate that formed touch (_58379_) by three new cells that form the direct term from the registers and an existing gate (on the r23 layout; four on r10's), and the gates that fed it (_58373_, _58375_, _58378_, the here, before and after terms) are left without loads and removed. lane_bits[15][1] then has no reader, as in the revision-B synthesis, so it and its enable mux (_69976_) are removed and its scan chain is joined from lane_start[7] to s1_last. The flop was a sink of its clock leaf, which is the only change to the clock tree."
+reason = "Revision B ties diag_enable low, so the labeler's touch term keeps only its direct products. The patch replaces the base gate that formed touch (_58379_) by three new cells that form the direct term from the registers and an existing gate (on the r23 and r31 layouts; four on r10's), and the gates that fed it (_58373_, _58375_, _58378_, the here, before and after terms) are left without loads and removed. lane_bits[15][1] then has no reader, as in the revision-B synthesis, so it and its enable mux (_69976_) are removed and its scan chain is joined from lane_start[7] to s1_last. The flop was a sink of its clock leaf, which is the only change to the clock tree."

@@ -1,0 +1,20 @@
+name,figure,value
+pelotas_dse,bench_frame_cycles,1.0842e+06
+pelotas_dse,bench_frame_height,1024
+pelotas_dse,bench_frame_width,1024
+pelotas_dse,bench_lanes,2
+pelotas_dse,bench_wide_frame_cycles,69617
+pelotas_dse,cell_area_um2,938326
+pelotas_dse,core_area_um2,3.3307e+06
+pelotas_dse,die_area_um2,3.41196e+06
+pelotas_dse,excepted_endpoints,3620
+pelotas_dse,exceptions,7
+pelotas_dse,frame_cycle_margin,2167
+pelotas_dse,hold_slack_ns,0.051408
+pelotas_dse,max_delays_ns,48.333
+pelotas_dse,period_ns,8.333
+pelotas_dse,power_mw,61.3934
+pelotas_dse,setup_slack_ns,0.155248
+pelotas_dse,synth_cells,54524
+pelotas_dse,timed_endpoints,31541
+pelotas_dse,wire_length_um,3.31748e+06
