@@ -317,3 +317,23 @@ noted; WNS and TNS in ns.
      - 0 (router; sign-off deck, 862 rules, density not checked)
      - 56.25% starting utilization (own check)
      - ``r31_eco.rst``; SIGNOFF PASS
+   * - r30
+     - ``b310987``
+     - CI from a clean clone (``.ci/run``, empty HOME): exit 0 in about 22 min (check_floorplan, all items passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r32
+     - ``8665e18``
+     - revision B on r31's layout (functional ECO, 9 cells); budget, scan shift and whole sign-off
+     - +0.154 sign-off (slow)
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0 (router; sign-off deck)
+     - 9 cells changed, budget 300
+     - ``r32_revb_on_r31.rst``; SIGNOFF PASS
