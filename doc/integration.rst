@@ -39,12 +39,13 @@ delivers each to its port only. The port budgets below count from the mean
 clock arrival at the block's registers, which the chip's tree must allow
 for: in the flow's report after the tree of run r29, the ``clk`` registers
 are reached 4.099 to 4.391 ns after the port at slow (mean 4.231 ns) and
-1.8 to 2.0 ns at fast, the ``hclk`` registers about 0.85 ns at slow. The
+1.816 to 1.986 ns at fast, the ``hclk`` registers 1.051 to 1.114 ns at slow
+(0.455 to 0.484 ns at fast). The
 ``clk`` tree has a trunk of its own (a root buffer by the port, one tap per
 region, delay cells that align the gated groups), and the SRAM clock pins
 hang on a separate branch from the same port whose delay cells are trimmed
 so that each SRAM is clocked about 1.0 ns ahead of the mean register clock
-at slow (0.93 to 1.10 ns in r29, 0.44 to 0.52 ns at fast); their read data
+at slow (0.886 to 1.108 ns in r29, 0.416 to 0.493 ns at fast); their read data
 then has that much more of the cycle. The SRAMs' data inputs need up to
 0.98 ns of hold at slow, which is why the ECO of run r31 added hold buffers
 on them.
@@ -132,17 +133,19 @@ because no current had to cross the block.
      - where (um)
      - limit
    * - ``VDD``
-     - 5.98 mV (0.50%)
-     - ``clkbuf_0_clk`` (1015.4, 468.2)
+     - 4.62 mV (0.385%)
+     - ``clkbuf_5_5_0_clk_front`` (1379.76, 248.97)
      - 3%
    * - ``VSS``
-     - 5.08 mV (0.42%)
-     - ``sram_clk_row1`` (976.8, 472.2)
+     - 4.11 mV (0.343%)
+     - ``max_length13057`` (980.4, 246.09)
      - 3%
 
-These figures are from run r21 on the r10 layout, at 61.8 mW on the workload at the typical
-corner. The worst points lie near the middle of the block, as far from both
-edges as they can be. The 3% per rail is the block's share, and the chip's own
+These figures are from the sign-off of the signed-off base layout (run r31),
+at 61.39 mW on the workload at the typical corner; revision B (r32) gives
+the same to two digits. The worst points lie midway between the west and
+east edges, as far from both feed lines as they can be (run r21 on the r10
+layout: 0.50% and 0.42%, nearer the middle of the die). The 3% per rail is the block's share, and the chip's own
 drop up to the strap ends comes on top. A chip that reaches only one edge
 leaves half the feed points unused, and the block has not been judged that
 way.

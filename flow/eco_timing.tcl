@@ -4,7 +4,8 @@
 # database, and writes 6_1_fill.odb there, so that the stock final report and
 # GDS steps finish it. It is meant for the last few dozen endpoints that the
 # route stage's repair leaves, on extracted parasitics, and routes the whole
-# block again from its guides (about 90 minutes at eight threads).
+# block again from its guides (about 20 minutes of detailed routing at eight
+# threads in run r31).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1

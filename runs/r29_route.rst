@@ -13,8 +13,16 @@ Clock tree
 .. code-block:: text
 
    Longest move to a leaf driver: 161.8 um (u_ld_def.a_rdata\[10\]$_DFF_P_)
+   registers hclk  slow    314 pins  min  1.051  mean  1.066  max  1.114 ns
+   registers hclk  fast    314 pins  min  0.455  mean  0.462  max  0.484 ns
    registers clk   slow   6368 pins  min  4.099  mean  4.231  max  4.391 ns
+   registers clk   fast   6368 pins  min  1.816  mean  1.878  max  1.986 ns
    sram u_cp_def.u_macro/A_CLK   slow  3.247 (advance  0.984)  fast  1.418 (advance  0.460)
+   sram advance slow  min  0.886  max  1.108 ns over 25 pins
+   sram advance fast  min  0.416  max  0.493 ns over 25 pins
+
+(``4_cts_clock.rpt``, ``flow/clock_report.tcl``, placement estimates after
+the post-tree repair.)
 
 Route stage and pre-route rounds
 --------------------------------
@@ -40,6 +48,9 @@ Detailed routing
    iteration 0: 13,686   1: 3,016   2: 2,577   3: 56   4: 0
    antenna repair, then   0: 172   1: 44   2: 38   3: 0
    Elapsed time: 23:02.19 (detailed_route stage, eight threads)
+
+.. image:: r29_routed_layout.png
+   :width: 640
 
 r27, the same flow without the padding, had 857 markers left after eleven
 iterations and 2 h 37 min.

@@ -48,6 +48,9 @@ The whole run of ``signoff/pelotas_dse_revb.toml`` (about 48 minutes at
             setup_slack_ns=0.15363 hold_slack_ns=0.051695 timed_endpoints=31535
    SIGNOFF PASS pelotas_dse_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
+IR drop (its ``ir`` items): VSS 0.34267 %, 4.11 mV at max_length13057;
+VDD 0.385 %, 4.62 mV at clkbuf_5_5_0_clk_front, as on the base.
+
 Revision B is signed off in the same 3,411,956 um2 outline as the base, with
 9 cells changed. ``make signoff`` from a clean checkout and ``--release``
 were not run for it either.
