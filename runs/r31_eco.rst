@@ -84,7 +84,9 @@ both committed with this record), on the ECO layout (``layout = "eco"``),
 Recovery +2.785 ns, removal +1.719 ns at slow. Port skew ``clk`` 0.287 ns
 (mean register arrival 4.097 ns at slow), ``hclk`` 0.032 ns (limit 0.5 ns);
 worst clock-pin slew 45.2 ps at typ (limit 150 ps). Worst paths of each mode,
-corner and check: ``r31_timing_excerpt.rst`` (generated).
+corner and check, and the port budgets: ``r31_timing_excerpt.rst`` (generated;
+the port-budget table was added to the generator later and read from this
+run's report.json).
 
 ``make own-checks FINAL_ODB=build/flow/results/ihp-sg13g2/pelotas_dse/eco/6_final.odb
 NUM_CORES=2``, run beside the sign-off: scan shift through all nine chains

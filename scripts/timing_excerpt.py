@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Short excerpt of sign-off's timing reports: the worst path of each mode,
 corner and check (setup.rpt, hold.rpt under OUT/timing/MODE/CORNER), with
-its start, end, group and slack, and the full text of the worst setup path
-at slow. Writes reStructuredText to stdout.
+its start, end, group and slack, the port budgets as sign-off judged them
+(port-register skew of each clock, output setup and hold slack, from
+OUT/report.json), and the full text of the worst setup path at slow.
+Writes reStructuredText to stdout; a missing report or item is an error.
 
 usage: timing_excerpt.py SIGNOFF_OUT RUN_NAME
 """
+import json
 import pathlib
 import re
 import sys
@@ -25,6 +28,25 @@ def paths(text):
             raise SystemExit('unparsed path in report:\n' + block[:400])
         out.append((start.group(1), end.group(1), group.group(1), float(slack.group(1)), block))
     return out
+
+
+def port_budgets(report):
+    """Port-register skew and output setup/hold items of sign-off's report."""
+    if not report.exists():
+        raise SystemExit(f'missing {report}')
+    checks = json.loads(report.read_text()).get('checks', {})
+    rows = []
+    for check, prefixes in (('clocks', ('port_skew/',)), ('slack', ('output_setup/', 'output_hold/'))):
+        if check not in checks:
+            raise SystemExit(f'no {check} check in {report}')
+        for item in checks[check].get('items', []):
+            if item['name'].startswith(prefixes):
+                rows.append((item['name'], item['status'], item['text'].replace('`', "'")))
+    kinds = {name.split('/')[0] for name, _, _ in rows}
+    for kind in ('port_skew', 'output_setup', 'output_hold'):
+        if kind not in kinds:
+            raise SystemExit(f'no {kind} item in {report}')
+    return rows
 
 
 def main():
@@ -59,6 +81,12 @@ def main():
     for mode, corner, check, (start, end, group, slack, _) in rows:
         print(f'   * - {mode}\n     - {corner}\n     - {check}\n     - {group}\n'
               f'     - ``{start}``\n     - ``{end}``\n     - {slack:.3f}')
+    port_rows = port_budgets(pathlib.Path(sys.argv[1]) / 'report.json')
+    print('\nPort budgets, as sign-off\'s clocks and slack checks judged them:\n')
+    print('.. list-table::\n   :header-rows: 1\n')
+    print('   * - item\n     - status\n     - figure')
+    for name, status, text in port_rows:
+        print(f'   * - ``{name}``\n     - {status}\n     - {text}')
     if worst_setup_slow:
         print(f'\nWorst setup path of the clock groups, {modes[0].name} at slow:\n')
         print('.. code-block:: text\n')
