@@ -196,7 +196,8 @@ use the SRAMs' -55 C Liberty, as the flow does.
 Every timing model is written in an OpenROAD session of its own. With the
 slow corner also loaded, the fast model of r10 gave 3.754 ns from ``clk`` to
 ``m_rec_tdata[0]``, against 1.621 ns in a session of its own, which would hide
-hold misses at the top. The models are made without the SDC's
+hold misses at the top (r10's clock tree was shallower than r31's: r31's fast
+model gives 2.428 ns). The models are made without the SDC's
 ``sg13g2_buf_4`` port drivers, because each input keeps one setup and one hold
 margin and the top adds its own driver. OpenSTA also leaves out port delays,
 loads and derates when it makes a model, so the top applies its own. The block's clock tree is inside the clock-to-output
@@ -217,28 +218,41 @@ read as they are. Their port delays refer to a register clock pin inside the
 block (``-reference_pin``), so they serve flat timing with the netlist and
 SPEF, not the Liberty models.
 
-The views of run r10 were built in 73 s with three sessions at a time. Each
-session took 15 to 20 s and under 0.9 GB. These checks were made on them:
+The views of the signed-off layouts of both revisions (runs r31 and r32)
+were built by ``make handoff`` in run r33, three sessions at a time; each
+session took 17 to 23 s and under 0.81 GB. ``make check-views`` (the script
+``scripts/check_views.py``) then judged them against the whole sign-off run of
+the same database, with these results in r33 for both revisions:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 55 45
 
    * - check
-     - result
-   * - SPEF files against sign-off's parasitics
-     - equal but for the date line
-   * - SDC files against sign-off's effective constraints at typical
-     - equal but for loads written in pF
-   * - OpenSTA on the netlist, typical SPEF and ``func`` SDC only
-     - setup WNS 1.0226 ns, hold WNS -0.2191 ns, as sign-off's typical
-       ``func`` figures
-   * - clock-to-output ``clk`` to ``m_rec_tdata[0]`` at 1 fF, ``func``
-     - 3.619 ns slow, 2.332 ns typical, 1.621 ns fast
-   * - typical ``func`` model written with every derate set to 1.0
-     - identical to the one written with the SDC's derates
-   * - Liberty files and abstract read back into OpenROAD
-     - no error, 220 pins in each
+     - result (r33)
+   * - all 15 views present
+     - pass
+   * - SPEF of each corner against sign-off's parasitics
+     - equal but for the ``*DATE`` line
+   * - 220 pins in each of the six models
+     - pass
+   * - clock-to-output ``clk`` to ``m_rec_tdata[0]`` at 1 fF, rising from
+       fast to typ to slow in each mode
+     - 2.428, 3.576 and 5.623 ns (base; revision B 5.624 ns at slow)
+   * - OpenSTA on the netlist, typical SPEF and ``func`` SDC only, against
+       sign-off's worst ``func`` items at typical (within 2 ps)
+     - base setup 2.0301 ns, hold 0.0749 ns; revision B setup 2.0293 ns,
+       hold 0.0752 ns; equal to sign-off's
+   * - LEF abstract and every Liberty file read back into OpenROAD
+     - no error, 220 pins in the abstract
+
+``make test-check-views`` shows the check failing on a fast model replaced
+by the slow one, an edited SPEF capacitance, a missing LEF and a sign-off
+report without slack items. The SDC views are judged only through the flat
+timing above; their text was compared with sign-off's effective constraints
+on r10's views (equal but for loads written in pF) and not again. A fast
+model with the slow corner's clock-to-output, as described above, fails the
+order check.
 
 Revisions
 ---------

@@ -43,3 +43,14 @@ handoff:
 	printf '%s\n' $(HANDOFF_TIMING) | xargs -P $(HANDOFF_JOBS) -n 1 $(HANDOFF_SESSION)
 	cd $(HANDOFF_DIR) && sha256sum $(abspath $(HANDOFF_ODB)) pelotas_dse* > SHA256SUMS
 	@echo "handoff: views of $(HANDOFF_ODB) in $(HANDOFF_DIR)"
+
+# checks of the views against the whole sign-off run of the same database
+# (SPEF, clock-to-output order of the models, flat timing, read-back)
+CHECK_VIEWS_SIGNOFF ?= $(if $(filter revb,$(HANDOFF_REV)),build/signoff/revb_full,build/signoff/full)
+.PHONY: check-views test-check-views
+check-views:
+	python3 scripts/check_views.py $(HANDOFF_DIR) $(CHECK_VIEWS_SIGNOFF) --work $(HANDOFF_DIR)/check
+
+# the views check must fail on bad views and on an unreadable sign-off report
+test-check-views:
+	CHECK_VIEWS_DIR=$(HANDOFF_DIR) CHECK_VIEWS_SIGNOFF=$(CHECK_VIEWS_SIGNOFF) tests/check_views/run.sh

@@ -337,3 +337,13 @@ noted; WNS and TNS in ns.
      - 0 (router; sign-off deck)
      - 9 cells changed, budget 300
      - ``r32_revb_on_r31.rst``; SIGNOFF PASS
+   * - r33
+     - ``81438f7``
+     - hand-off views of r31 and r32 (``make handoff``) and their checks (``make check-views``, ``make test-check-views``; check files committed with the record)
+     -
+     -
+     -
+     -
+     -
+     - views equal sign-off's SPEF and typical func WNS
+     - ``r33_handoff_views.rst``; check-views PASS both revisions

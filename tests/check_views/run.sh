@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# scripts/check_views.py must fail on a fast model with the slow corner's
+# clock-to-output, on an edited SPEF, on a missing view and on a sign-off
+# report without its slack items
+set -u
+cd "$(dirname "$0")/../.."
+
+views=${CHECK_VIEWS_DIR:-build/handoff/base}
+signoff=${CHECK_VIEWS_SIGNOFF:-build/signoff/full}
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+failures=0
+
+if [ ! -r "$views/pelotas_dse.lef" ] || [ ! -r "$signoff/report.json" ]; then
+    echo "FAIL no views in $views or no sign-off report in $signoff (make handoff and a whole sign-off first)"
+    exit 1
+fi
+
+# a copy of the views, each file a link, into which one fault goes
+copy_views() {
+    rm -rf "$scratch/views" && mkdir -p "$scratch/views"
+    for f in "$views"/pelotas_dse*; do ln -s "$(readlink -f "$f")" "$scratch/views/"; done
+}
+
+expect_fail() {
+    local label=$1 item=$2 signoff_dir=$3
+    python3 scripts/check_views.py "$scratch/views" "$signoff_dir" --work "$scratch/work_$label" \
+        >"$scratch/$label.log" 2>&1
+    local status=$?
+    if [ "$status" -eq 1 ] && grep -Eq "^FAIL  $item" "$scratch/$label.log" \
+            && grep -q '^check-views FAIL' "$scratch/$label.log"; then
+        echo "PASS $label: exit 1, $item fails"
+    else
+        echo "FAIL $label: exit $status, expected 1 with $item failing"
+        tail -n 20 "$scratch/$label.log"
+        failures=$((failures + 1))
+    fi
+}
+
+# the fast func model replaced by the slow one, as several loaded corners give it
+copy_views
+rm "$scratch/views/pelotas_dse_func_fast_1p32V_m40C.lib"
+sed 's/pelotas_dse_func_slow_1p08V_125C/pelotas_dse_func_fast_1p32V_m40C/' \
+    "$views/pelotas_dse_func_slow_1p08V_125C.lib" >"$scratch/views/pelotas_dse_func_fast_1p32V_m40C.lib"
+expect_fail slow_as_fast 'lib/func/clock_to_output' "$signoff"
+
+# one capacitance in the typical SPEF changed
+copy_views
+rm "$scratch/views/pelotas_dse_typ_1p20V_25C.spef"
+awk 'BEGIN{done=0} /^\*CAP/{cap=1} cap && !done && /^[0-9]+ [^ ]+ [0-9.]+$/ {$3=$3*2; done=1} {print}' \
+    "$views/pelotas_dse_typ_1p20V_25C.spef" >"$scratch/views/pelotas_dse_typ_1p20V_25C.spef"
+expect_fail edited_spef 'spef/typ_1p20V_25C' "$signoff"
+
+# the LEF abstract missing
+copy_views
+rm "$scratch/views/pelotas_dse.lef"
+expect_fail missing_lef files "$signoff"
+
+# a sign-off report without its slack items
+copy_views
+mkdir -p "$scratch/signoff"
+ln -s "$(readlink -f "$signoff/parasitics")" "$scratch/signoff/parasitics"
+echo '{"checks": {"slack": {"items": []}}}' >"$scratch/signoff/report.json"
+expect_fail empty_report flat_sta "$scratch/signoff"
+
+if [ "$failures" -gt 0 ]; then echo "test-check-views FAIL: $failures"; exit 1; fi
+echo "test-check-views PASS"
