@@ -347,3 +347,13 @@ noted; WNS and TNS in ns.
      -
      - views equal sign-off's SPEF and typical func WNS
      - ``r33_handoff_views.rst``; check-views PASS both revisions
+   * - r35
+     - ``75a60f3``
+     - CI from a clean clone (``.ci/run`` under ``env -i`` with only PATH, FLOW_HOME, PDK_ROOT, PDK and PYTHON_EXE, HOME empty, cores 8-14): exit 0 in 1,101 s; function 4 passed, early 3 passed (lock N/A outside the workspace), check_floorplan all items passed (56.19%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
