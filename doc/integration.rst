@@ -273,6 +273,12 @@ Known limits
   not yet rebuilt them from a clean checkout in one command.
 - The static IR figures depend on the chip feeding the TopMetal2 strap
   ends on both the west and the east edge (Supplies).
+- The block has no Activ, GatPoly or metal fill. Sign-off's DRC leaves out
+  the kit's density rules; run alone on r31's GDS (run r36) they fail on
+  every layer but GatPoly (Activ 33.52% against 35%, Metal1 to Metal5 13.7%
+  to 29.7% against 35%, TopMetal1 and TopMetal2 about 5.6% against 25%).
+  The chip's fill must be drawn over the block's GDS, since its LEF
+  abstract obstructs every layer.
 - The labeler handles defect regions within its chain limit
   (Pelotas-DSE block specification, Chain limit).
 

@@ -357,3 +357,13 @@ noted; WNS and TNS in ns.
      -
      -
      -
+   * - r36
+     - ``7c3b590``
+     - probe: the kit's density rules alone (``run_drc.py --density_only``) on r31's GDS: every layer but GatPoly under its minimum (Activ 33.52% of 35, Metal2 22.73% of 35, TopMetal2 5.69% of 25); the block has no fill
+     -
+     -
+     -
+     -
+     - density: 12 rules violated (not a sign-off check)
+     -
+     - ``r36_density_probe.rst``
