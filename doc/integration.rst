@@ -268,9 +268,8 @@ at run time.
 Known limits
 ------------
 
-- Both revisions were signed off on the layouts of runs r31 and r32,
-  which were built in sequence on one work folder; ``make signoff`` has
-  not yet rebuilt them from a clean checkout in one command.
+- Both revisions were signed off on the layouts of runs r31 and r32, and
+  ``make signoff`` rebuilt both identically from a clean checkout (r34).
 - The static IR figures depend on the chip feeding the TopMetal2 strap
   ends on both the west and the east edge (Supplies).
 - The block has no Activ, GatPoly or metal fill. Sign-off's DRC leaves out

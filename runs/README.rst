@@ -367,3 +367,13 @@ noted; WNS and TNS in ns.
      - density: 12 rules violated (not a sign-off check)
      -
      - ``r36_density_probe.rst``
+   * - r34
+     - ``2081bb3``
+     - ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (empty build/), both revisions in one command, 2 h 57 min; layouts equal to r29/r31/r32 (same DEF and netlist hashes)
+     - +0.155 sign-off (slow); revB +0.154
+     - 0
+     - +0.051 fast (sign-off); revB +0.052
+     - 0
+     - 0 (router; sign-off deck, 862 rules)
+     - own checks, revb-check (9 of 300), revb-scan PASS
+     - ``r34_make_signoff.rst``; make signoff PASS, SIGNOFF PASS both
