@@ -153,7 +153,9 @@ way.
 Hand-off views
 --------------
 
-The views of a final database are built with::
+``make handoff-all`` builds and checks the views of both revisions, from
+the database that ``signoff/pelotas_dse.toml`` judges and from revision B's
+ECO database. The views of one final database are built with::
 
    make handoff HANDOFF_ODB=build/flow/results/ihp-sg13g2/pelotas_dse/eco/6_final.odb HANDOFF_REV=base
    make handoff HANDOFF_ODB=build/revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_final.odb HANDOFF_REV=revb

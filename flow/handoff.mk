@@ -11,7 +11,7 @@ HANDOFF_JOBS    ?= 3
 PIN_TABLE       ?= doc/pins.rst
 PIN_TABLE_SOURCE ?= $(HANDOFF_ODB)
 
-.PHONY: pin-table handoff
+.PHONY: pin-table handoff handoff-all
 
 # pin table
 pin-table:
@@ -54,3 +54,11 @@ check-views:
 # the views check must fail on bad views and on an unreadable sign-off report
 test-check-views:
 	CHECK_VIEWS_DIR=$(HANDOFF_DIR) CHECK_VIEWS_SIGNOFF=$(CHECK_VIEWS_SIGNOFF) tests/check_views/run.sh
+
+# the views of both revisions from their final databases, each checked:
+# the base layout that signoff/pelotas_dse.toml judges, and revision B's ECO
+handoff-all:
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(SIGNOFF_ODB) HANDOFF_REV=base
+	$(MAKE) --no-print-directory check-views HANDOFF_REV=base
+	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(REVB_ODB) HANDOFF_REV=revb
+	$(MAKE) --no-print-directory check-views HANDOFF_REV=revb
