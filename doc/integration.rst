@@ -252,7 +252,10 @@ the same database, with these results in r33 for both revisions:
 by the slow one, an edited SPEF capacitance, a missing LEF and a sign-off
 report without slack items. The SDC views are judged only through the flat
 timing above; their text was compared with sign-off's effective constraints
-on r10's views (equal but for loads written in pF) and not again. A fast
+on r10's views (equal but for loads written in pF) and not again; on the
+same views a typical ``func`` model written with every derate set to 1.0
+was identical to the one written with the SDC's derates, also not
+repeated. A fast
 model with the slow corner's clock-to-output, as described above, fails the
 order check.
 
