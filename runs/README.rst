@@ -377,3 +377,13 @@ noted; WNS and TNS in ns.
      - 0 (router; sign-off deck, 862 rules)
      - own checks, revb-check (9 of 300), revb-scan PASS
      - ``r34_make_signoff.rst``; make signoff PASS, SIGNOFF PASS both
+   * - r37
+     - ``f2baf44``
+     - release 1.0: ``make signoff-base`` and ``make signoff-revb`` with ``RELEASE=--release`` side by side, on r34's build; record within 2% on both; tag ``v1.0``
+     - +0.155 sign-off (slow); revB +0.154
+     - 0
+     - +0.051 fast (sign-off); revB +0.052
+     - 0
+     - 0 (router; sign-off deck, 862 rules)
+     - own checks, revb-check, revb-scan PASS
+     - ``r37_release.rst``; SIGNOFF PASS with --release, both
