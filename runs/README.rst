@@ -347,6 +347,16 @@ noted; WNS and TNS in ns.
      -
      - views equal sign-off's SPEF and typical func WNS
      - ``r33_handoff_views.rst``; check-views PASS both revisions
+   * - r34
+     - ``2081bb3``
+     - ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (empty build/), both revisions in one command, 2 h 57 min; layouts equal to r29/r31/r32 (same DEF and netlist hashes)
+     - +0.155 sign-off (slow); revB +0.154
+     - 0
+     - +0.051 fast (sign-off); revB +0.052
+     - 0
+     - 0 (router; sign-off deck, 862 rules)
+     - own checks, revb-check (9 of 300), revb-scan PASS
+     - ``r34_make_signoff.rst``; make signoff PASS, SIGNOFF PASS both
    * - r35
      - ``75a60f3``
      - CI from a clean clone (``.ci/run`` under ``env -i`` with only PATH, FLOW_HOME, PDK_ROOT, PDK and PYTHON_EXE, HOME empty, cores 8-14): exit 0 in 1,101 s; function 4 passed, early 3 passed (lock N/A outside the workspace), check_floorplan all items passed (56.19%)
@@ -367,16 +377,6 @@ noted; WNS and TNS in ns.
      - density: 12 rules violated (not a sign-off check)
      -
      - ``r36_density_probe.rst``
-   * - r34
-     - ``2081bb3``
-     - ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (empty build/), both revisions in one command, 2 h 57 min; layouts equal to r29/r31/r32 (same DEF and netlist hashes)
-     - +0.155 sign-off (slow); revB +0.154
-     - 0
-     - +0.051 fast (sign-off); revB +0.052
-     - 0
-     - 0 (router; sign-off deck, 862 rules)
-     - own checks, revb-check (9 of 300), revb-scan PASS
-     - ``r34_make_signoff.rst``; make signoff PASS, SIGNOFF PASS both
    * - r37
      - ``f2baf44``
      - release 1.0: ``make signoff-base`` and ``make signoff-revb`` with ``RELEASE=--release`` side by side, on r34's build; record within 2% on both; tag ``v1.0``
