@@ -387,3 +387,13 @@ noted; WNS and TNS in ns.
      - 0 (router; sign-off deck, 862 rules)
      - own checks, revb-check, revb-scan PASS
      - ``r37_release.rst``; SIGNOFF PASS with --release, both
+   * - r38
+     - ``afdca54``
+     - CI from a clean clone of the release record's commit (``.ci/run`` under ``env -i``, HOME empty, cores 0-7): exit 0 in 1,024 s; function 4 passed, early 3 passed, check_floorplan all items passed (56.19%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
