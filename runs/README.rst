@@ -397,3 +397,13 @@ noted; WNS and TNS in ns.
      -
      -
      -
+   * - r39
+     - ``08d1741``
+     - probe: the worst SRAM data-input hold path of r29 on the global-route estimate (+0.16 ns at slow) against the flow's final report (-0.13) and sign-off (-0.117): the estimate's heavier nets lengthen the 25-stage register branch by 0.32 ns and the 10-stage SRAM branch by 0.18 ns
+     -
+     -
+     - +0.16 estimate, -0.117 sign-off (slow, one path)
+     -
+     -
+     -
+     - ``r39_sram_hold_probe.rst``
