@@ -407,3 +407,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r39_sram_hold_probe.rst``
+   * - r40
+     - ``1c36067``
+     - CI from a clean clone (``.ci/run`` under ``env -i``, HOME empty, cores 0-7): exit 0 in 1,091 s; function 4 passed, early 3 passed, check_floorplan all items passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
