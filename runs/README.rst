@@ -346,7 +346,7 @@ noted; WNS and TNS in ns.
      -
      -
      - views equal sign-off's SPEF and typical func WNS
-     - ``r33_handoff_views.rst``; check-views PASS both revisions
+     - ``r33_handoff_views.rst``; check-views PASS both revisions (again through ``make handoff-all`` at ``c982430``)
    * - r34
      - ``2081bb3``
      - ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (empty build/), both revisions in one command, 2 h 57 min; layouts equal to r29/r31/r32 (same DEF and netlist hashes)

@@ -60,3 +60,21 @@ constraints (done once on r10's views, not repeated); the views are judged
 through flat timing at the typical corner only, and the slow and fast models
 only through their pin count and clock-to-output order. The views are built,
 not committed.
+
+Again through ``make handoff-all``
+----------------------------------
+
+The target added at ``c982430`` (both revisions and both checks in one
+command) was run once on the same databases, with every view session on
+one core (core 14) while the release run r37 used the others:
+
+.. code-block:: text
+
+   make handoff-all
+   parasitics: 19.14 s ... func_slow: 70.69 s ... shift_fast: 85.00 s   (base)
+   check-views PASS                                                       (base)
+   parasitics: 21.46 s ... func_fast: 81.95 s ... func_sdc: 46.73 s      (revb)
+   check-views PASS                                                       (revb)
+   exit 0
+
+The check lines equal those above, figure for figure.

@@ -53,6 +53,34 @@ What it ran, in order (times from the stage logs and result files):
      - 9 standard cells changed (budget 300) PASS; all nine chains shift
        PASS
 
+The tool's own lines, from the run's log (in order):
+
+.. code-block:: text
+
+   pre-route round start: setup -0.128 ns, TNS -0.81 ns, hold 0.042 ns
+   pre-route round final: setup 0.056 ns, TNS 0.00 ns, hold 0.050 ns
+   detailed routing (flow): 13,686 / 3,016 / 2,577 / 56 / 0 violations (DRT-0199),
+       then 7 diodes and 172 / 44 / 38 / 0; ANT-0002 0 net violations
+   ECO start  worst slack max 0.43  worst slack min -0.12
+   [INFO RSZ-0038] Inserted 10 buffers in 18 nets.
+   [INFO RSZ-0046] Found 76 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 63 hold buffers.
+   ECO: 174 nets with changed or moved pins
+   ECO: wires of 58440 nets destroyed, all to route again
+   detailed routing (ECO): 13,448 / 3,007 / 2,575 / 35 / 2 / 2 / 0; 5 antenna nets,
+       14 diodes, 287 / 30 / 21 / 0; ANT-0002 0 net violations
+   PASS  bench        14 of 14 items passed            (base sign-off)
+   ECO: 3 cells added, 6 removed, 6 nets dropped       (revision B)
+   ECO: 17 nets to route again
+   detailed routing (revision B): 128 / 94 / 100 / 0; ANT-0002 0 net violations
+   PASS  equiv        6 of 6 items passed              (revision-B sign-off)
+   PASS  frozen       11 of 11 items passed
+   PASS 9 standard cells changed, budget 300
+
+The wall times of the table are read from the stage logs' elapsed times
+(flow) and from the dates of result files (the other steps), so they are
+rounded to the minute.
+
 Repeatability
 -------------
 
@@ -63,7 +91,7 @@ lines left out), the ECO's final picture is pixel-identical to r31's
 (``compare -metric AE``: 0), and ``runs/signoff.csv``, which both sign-off
 runs rewrote with ``--record``, came out byte-identical to the committed
 file (no change for git). The hand-off views of r33 were therefore built
-from databases equal to these.
+from databases whose DEF and netlist equal these.
 
 .. image:: r34_routed_layout.png
    :width: 640
