@@ -214,24 +214,25 @@ parasitics are extracted with them as sign-off extracts them and their
 capacitance is scaled by 1.12 at slow and 0.88 at fast (the SPEF's
 ``C_UNIT``).
 
-The SDC files are the project's constraints as sign-off reads them, with the
-mode set and the clock tree built, written out by ``write_sdc``, and are
-read as they are. Their port delays refer to a register clock pin inside the
+The SDC files are the project's constraints as sign-off reads them at the
+typical corner, with the mode set and the clock tree built, written out by
+``write_sdc``, and are read as they are. Their port delays refer to a register clock pin inside the
 block (``-reference_pin``), so they serve flat timing with the netlist and
 SPEF, not the Liberty models.
 
 The views of the signed-off layouts of both revisions (runs r31 and r32)
 were built by ``make handoff`` in run r33, three sessions at a time; each
 session took 17 to 23 s and under 0.81 GB. ``make check-views`` (the script
-``scripts/check_views.py``) then judged them against the whole sign-off run of
-the same database, with these results in r33 for both revisions:
+``scripts/check_views.py``) judges them against the whole sign-off run of
+the same database. Run r41 ran it on r33's views of both revisions with the
+comparison of the SDC text added; every other line came out as in r33:
 
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
    * - check
-     - result (r33)
+     - result (r41)
    * - all 15 views present
      - pass
    * - SPEF of each corner against sign-off's parasitics
@@ -247,15 +248,77 @@ the same database, with these results in r33 for both revisions:
        hold 0.0752 ns; equal to sign-off's
    * - LEF abstract and every Liberty file read back into OpenROAD
      - no error, 220 pins in the abstract
+   * - text of each SDC view against the constraints sign-off wrote for the
+       same mode: ``timing/<mode>/<corner>/effective.sdc`` at each corner
+       and, for ``func``, power's ``mode.sdc`` (all of it) and ``ports.sdc``
+       (each of its commands in the view), after the normalization below
+     - typical: equal, 667 commands in each mode, both revisions; power's
+       ``mode.sdc`` equal, its ``ports.sdc`` (218 commands) in the view;
+       slow and fast: **fail** in both modes and both revisions, 430 port
+       delays a mode that differ only in ``-reference_pin`` (below), so
+       ``make check-views`` exits 1
+
+The SDC text is compared with what sign-off itself wrote: each timing
+session of sign-off (``timing/<mode>/<corner>/sta.tcl``) sources
+``constraints/pelotas_dse.sdc`` with ``SIGNOFF_MODE`` set and writes the
+timer's constraints to ``effective.sdc`` with ``write_sdc -digits 6`` in ns
+and fF; the power step writes ``power/mode.sdc`` (``func``, typical,
+``-digits 9``, pF) and reads ``ports.sdc``, its port drivers and loads.
+Both sides are normalized the same way before the comparison: a line ending
+in a backslash is joined to the next, blank lines and lines starting with
+``#`` are dropped, runs of white space become one space, the figures of
+``set_load``, ``set_max_capacitance`` and ``set_min_capacitance`` are
+converted to pF from the unit of the session that wrote the file (the
+view's from the cell Liberty's ``capacitive_load_unit``, sign-off's from
+the ``set_cmd_units`` of its script), every number standing alone between
+white space or braces is rewritten with six decimals, and the commands are
+compared as sorted lists (``write_sdc`` writes the timer's state, in which
+no command overrides another). Time must be ns in every file. Any command
+left on one side only fails the check and is printed; port delays that
+differ only in ``-reference_pin`` are printed as one line a pair of
+reference pins, with both pins' clock arrivals from sign-off's ``sta.tsv``
+of that corner.
+
+The SDC view is written at the typical corner, and equals sign-off's
+typical constraints in each mode. At slow and fast it does not: the SDC
+takes as ``-reference_pin`` the register nearest the mean clock arrival
+(``at_mean_arrival``), and sign-off, which sources the SDC at each corner,
+picks a different register there for both clocks. Sign-off's clock
+arrivals of the two pins (view's minus sign-off's), same in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - corner, clock
+     - base
+     - revision B
+   * - slow, ``clk`` (250 port delays)
+     - +21.4 ps (4.1183 against 4.0968 ns)
+     - -22.9 ps (4.0757 against 4.0986 ns)
+   * - slow, ``hclk`` (180)
+     - -0.8 ps
+     - -0.8 ps
+   * - fast, ``clk`` (250)
+     - -13.3 ps (1.7926 against 1.8058 ns)
+     - +6.2 ps (1.8122 against 1.8060 ns)
+   * - fast, ``hclk`` (180)
+     - +0.3 ps
+     - +0.5 ps
+
+A top timed at slow or fast with the view therefore places the block's
+port budgets up to 23 ps away from where sign-off placed them. The
+comparison fails on this until the views carry the reference pins of each
+corner or the constraints fix one; r41 changed neither. Loads differ only
+in their unit (pF in the view, fF in ``effective.sdc``), as on r10's views.
+On r10's views a typical ``func`` model written with every derate set to
+1.0 was identical to the one written with the SDC's derates, not repeated.
 
 ``make test-check-views`` shows the check failing on a fast model replaced
-by the slow one, an edited SPEF capacitance, a missing LEF and a sign-off
-report without slack items. The SDC views are judged only through the flat
-timing above; their text was compared with sign-off's effective constraints
-on r10's views (equal but for loads written in pF) and not again; on the
-same views a typical ``func`` model written with every derate set to 1.0
-was identical to the one written with the SDC's derates, also not
-repeated. A fast
+by the slow one, an edited SPEF capacitance, a missing LEF, a sign-off
+report without slack items and a ``func`` SDC view with one output delay
+edited (``m_rec_tdata[0]``, 3.3 to 3.31 ns), which fails the typical
+comparison that the unedited views pass and prints both lines. A fast
 model with the slow corner's clock-to-output, as described above, fails the
 order check.
 

@@ -417,3 +417,13 @@ noted; WNS and TNS in ns.
      -
      -
      -
+   * - r41
+     - ``de160a9``
+     - hand-off SDC views compared with sign-off's effective constraints: equal at typical (both modes, both revisions) and to power's ``mode.sdc``; slow and fast differ in the ``-reference_pin`` of 430 port delays a mode (arrivals up to 22.9 ps apart), so check-views FAIL both revisions; test-check-views PASS with an edited output delay rejected; revision B layout picture
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r41_sdc_views.rst``

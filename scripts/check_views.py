@@ -17,11 +17,30 @@ sign-off run of the same database (build/signoff/full or revb_full).
    setup and hold WNS within 2 ps of sign-off's worst func items at typical
    (setup, output setup and recovery; hold, output hold and removal).
 5. OpenROAD reads the LEF abstract (220 pins) and every Liberty file back.
+6. The text of each SDC view equals, after the normalization below, the
+   effective constraints that sign-off wrote for the same mode at each corner
+   (timing/<mode>/<corner>/effective.sdc, write_sdc after its sta.tcl sourced
+   the project's SDC with SIGNOFF_MODE set); for func also power/mode.sdc,
+   and power/ports.sdc must be a part of it. Normalization, applied to both
+   texts: a line ending in a backslash is joined to the next; blank lines and
+   lines starting with '#' are dropped; runs of white space become one
+   space; capacitances (the figures of set_load, set_max_capacitance and
+   set_min_capacitance) are converted to pF from the unit of the session that
+   wrote the file (the view's from the cell Liberty's capacitive_load_unit,
+   sign-off's from the set_cmd_units of its script); every number standing
+   alone between white space or braces is rewritten with six decimals
+   (%.6f); the commands are compared as sorted lists, since write_sdc
+   writes the timer's state, in which no command overrides another. Time
+   must be in ns in every file. Any remaining line on either side fails the
+   check and is printed; port delays that differ only in -reference_pin are
+   printed as one line a pair of reference pins, with the clock arrival of
+   both pins in sign-off's sta.tsv of that corner.
 
 Prints one line a check and 'check-views PASS' or 'check-views FAIL'; exits 1
 on any failure, missing file or unparsed figure.
 """
 import argparse
+import collections
 import json
 import os
 import pathlib
@@ -36,6 +55,7 @@ PINS = 220
 SRAMS = ('RM_IHPSG13_2P_512x16_c2_bm_bist', 'RM_IHPSG13_2P_512x32_c2_bm_bist',
          'RM_IHPSG13_1P_512x64_c2_bm_bist')
 TOLERANCE_NS = 0.002
+SHOWN = 20
 
 failures = []
 
@@ -66,6 +86,109 @@ def clock_to_output(lib_text, pin='m_rec_tdata[0]'):
             raise ValueError(f'no {table} table on {pin}')
         figures.append(float(found.group(1).split(',')[0]))
     return max(figures)
+
+
+NUMBER = re.compile(r'(?<=[\s{])[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?(?=[\s}]|$)')
+CAP_COMMANDS = ('set_load', 'set_max_capacitance', 'set_min_capacitance')
+TO_PF = {'ff': 1e-3, 'pf': 1.0, 'nf': 1e3, 'f': 1e12}
+REFERENCE = re.compile(r' -reference_pin \[get_pins \{([^}]*)\}\]')
+
+
+def units_of_script(script, before):
+    """Time and capacitance unit of the last set_cmd_units ahead of 'before' in a sign-off script."""
+    text = script.read_text()
+    at = text.find(before)
+    if at < 0:
+        raise ValueError(f'no "{before}" in {script}')
+    found = re.findall(r'set_cmd_units\s+-time\s+(\w+)\s+-capacitance\s+(\w+)', text[:at])
+    if not found:
+        raise ValueError(f'no set_cmd_units ahead of "{before}" in {script}')
+    return found[-1][0].lower(), found[-1][1].lower()
+
+
+def units_of_liberty(lib):
+    """Time and capacitance unit of a session whose first Liberty is lib."""
+    text = lib.read_text()[:20000]
+    time = re.search(r'time_unit\s*:\s*"1(\w+)"', text)
+    cap = re.search(r'capacitive_load_unit\s*\(\s*1\s*,\s*(\w+)\s*\)', text)
+    if not time or not cap:
+        raise ValueError(f'no time_unit or capacitive_load_unit in {lib}')
+    return time.group(1).lower(), cap.group(1).lower()
+
+
+def sdc_commands(path, units):
+    """The normalized commands of an SDC file written in units (time, capacitance)."""
+    time, cap = units
+    if time != 'ns' or cap not in TO_PF:
+        raise ValueError(f'{path}: units {time}, {cap} not handled')
+    scale = TO_PF[cap]
+    joined, commands = '', []
+    for line in path.read_text().splitlines():
+        if line.rstrip().endswith('\\'):
+            joined += line.rstrip()[:-1] + ' '
+            continue
+        line, joined = joined + line, ''
+        line = ' '.join(line.split())
+        if not line or line.startswith('#'):
+            continue
+        factor = scale if line.split()[0] in CAP_COMMANDS else 1.0
+        commands.append(NUMBER.sub(lambda m: f'{float(m.group(0)) * factor:.6f}', line))
+    return sorted(commands)
+
+
+def arrivals(tsv):
+    """Clock arrival of each register clock pin in a sign-off sta.tsv: {pin: 'clock ns'}."""
+    found = {}
+    if tsv.is_file():
+        with tsv.open() as handle:
+            for line in handle:
+                if line.startswith(('sink\t', 'reference\t')):
+                    _, clock, pin, ns = line.rstrip('\n').split('\t')[:4]
+                    found[pin] = f'{clock} {ns} ns'
+    return found
+
+
+def compare_sdc(name, ours, theirs, source, tsv=None, subset=False):
+    """Fails name on any normalized command of one side missing on the other."""
+    only_ours = collections.Counter(ours) - collections.Counter(theirs)
+    only_theirs = collections.Counter(theirs) - collections.Counter(ours)
+    if subset:
+        only_ours = collections.Counter()
+    if not only_ours and not only_theirs:
+        result(name, True, f'{len(ours)} commands in the view, {len(theirs)} in {source}, '
+               + ('all of them in the view' if subset else 'equal after normalization'))
+        return
+    # port delays that differ only in their reference pin, paired
+    pairs = collections.Counter()
+    keyed = collections.defaultdict(lambda: ([], []))
+    for side, pins in ((only_ours, 0), (only_theirs, 1)):
+        for command, count in side.items():
+            found = REFERENCE.search(command)
+            if found:
+                keyed[REFERENCE.sub(' -reference_pin PIN', command)][pins].extend([found.group(1)] * count)
+    for key, (mine, yours) in keyed.items():
+        for a, b in zip(mine, yours):
+            pairs[(a, b)] += 1
+            only_ours[key.replace(' -reference_pin PIN', f' -reference_pin [get_pins {{{a}}}]')] -= 1
+            only_theirs[key.replace(' -reference_pin PIN', f' -reference_pin [get_pins {{{b}}}]')] -= 1
+    only_ours, only_theirs = +only_ours, +only_theirs
+    result(name, False, f'{len(ours)} commands in the view, {len(theirs)} in {source}: '
+           f'{sum(pairs.values())} differ only in -reference_pin, {sum(only_ours.values())} only in the '
+           f'view, {sum(only_theirs.values())} only in sign-off\'s')
+    times = arrivals(tsv) if tsv is not None and pairs else {}
+    for (a, b), count in sorted(pairs.items()):
+        print(f'      {count} port delays differ only in -reference_pin: view {a} '
+              f'({times.get(a, "arrival unknown")}), sign-off {b} ({times.get(b, "arrival unknown")})')
+    shown = 0
+    for mark, side in (('-', only_ours), ('+', only_theirs)):
+        for command in sorted(side.elements()):
+            if shown < SHOWN:
+                print(f'      {mark} {command}')
+            shown += 1
+    if shown > SHOWN:
+        print(f'      ... {shown - SHOWN} more lines ("-" the view only, "+" sign-off only)')
+    elif shown:
+        print('      ("-" the view only, "+" sign-off only)')
 
 
 def signoff_worst(report):
@@ -194,6 +317,39 @@ puts "VIEWS lef_pins [llength [$master getMTerms]]"
     result('read_back', bool(ok), f'exit {run.returncode}, LEF pins '
            f'{lef_pins.group(1) if lef_pins else "unread"}, {libs_read} Liberty files read, '
            f'{len(errors)} errors; see {log}')
+
+    # 6. SDC views against sign-off's effective constraints of the same mode
+    try:
+        view_units = units_of_liberty(pathlib.Path(
+            f'{flow_home}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib'))
+    except (OSError, ValueError) as error:
+        result('sdc', False, str(error))
+        return finish()
+    for mode in MODES:
+        view = views / f'{DESIGN}_{mode}.sdc'
+        ours = sdc_commands(view, view_units)
+        # (label, file, the script that wrote or read it, the command there, whether a part)
+        references = [(corner, signoff / 'timing' / mode / corner / 'effective.sdc',
+                       signoff / 'timing' / mode / corner / 'sta.tcl', 'constraints effective.sdc', False)
+                      for corner in CORNERS]
+        if mode == 'func':
+            references += [('power', signoff / 'power' / 'mode.sdc', signoff / 'power' / 'clocks.tcl',
+                            'write_sdc', False),
+                           ('power_ports', signoff / 'power' / 'ports.sdc', signoff / 'power' / 'power.tcl',
+                            'source ports.sdc', True)]
+        for label, sdc, script, command, subset in references:
+            name = f'sdc/{mode}/{label}'
+            source = str(sdc.relative_to(signoff)) if sdc.is_relative_to(signoff) else str(sdc)
+            try:
+                setting = script.read_text()
+                written_mode = re.search(r'"SIGNOFF_MODE" "(\w+)"', setting)
+                if label != 'power_ports' and (not written_mode or written_mode.group(1) != mode):
+                    raise ValueError(f'{script} does not set SIGNOFF_MODE {mode}')
+                theirs = sdc_commands(sdc, units_of_script(script, command))
+            except (OSError, ValueError) as error:
+                result(name, False, f'sign-off constraints unreadable: {error}')
+                continue
+            compare_sdc(name, ours, theirs, source, tsv=sdc.parent / 'sta.tsv', subset=subset)
     return finish()
 
 

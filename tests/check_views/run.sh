@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # scripts/check_views.py must fail on a fast model with the slow corner's
-# clock-to-output, on an edited SPEF, on a missing view and on a sign-off
-# report without its slack items
+# clock-to-output, on an edited SPEF, on a missing view, on a sign-off
+# report without its slack items and on an SDC view with one output delay
+# edited (where the unedited view passes the same comparison)
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -62,6 +63,37 @@ mkdir -p "$scratch/signoff"
 ln -s "$(readlink -f "$signoff/parasitics")" "$scratch/signoff/parasitics"
 echo '{"checks": {"slack": {"items": []}}}' >"$scratch/signoff/report.json"
 expect_fail empty_report flat_sta "$scratch/signoff"
+
+# one output delay in the func SDC view changed from 3.3 to 3.31 ns; the
+# unedited views must pass the comparison at typical, the edited one fail it
+# and print the edited line
+copy_views
+python3 scripts/check_views.py "$scratch/views" "$signoff" --work "$scratch/work_sdc_control" \
+    >"$scratch/sdc_control.log" 2>&1
+if grep -q '^PASS  sdc/func/typ_1p20V_25C: ' "$scratch/sdc_control.log"; then
+    echo "PASS sdc_control: sdc/func/typ_1p20V_25C passes on the unedited views"
+else
+    echo "FAIL sdc_control: sdc/func/typ_1p20V_25C does not pass on the unedited views"
+    grep '^[A-Z]* *sdc/' "$scratch/sdc_control.log"
+    failures=$((failures + 1))
+fi
+rm "$scratch/views/pelotas_dse_func.sdc"
+sed -E 's/^set_output_delay 3\.300000 (-clock \[get_clocks \{clk\}\] -max .*\[get_ports \{m_rec_tdata\[0\]\}\])$/set_output_delay 3.310000 \1/' \
+    "$views/pelotas_dse_func.sdc" >"$scratch/views/pelotas_dse_func.sdc"
+if cmp -s "$views/pelotas_dse_func.sdc" "$scratch/views/pelotas_dse_func.sdc"; then
+    echo "FAIL edited_sdc: no output delay of m_rec_tdata[0] found to edit"
+    failures=$((failures + 1))
+else
+    expect_fail edited_sdc 'sdc/func/typ_1p20V_25C' "$signoff"
+    if grep -Eq '^ +- set_output_delay 3\.310000 .*m_rec_tdata\[0\]' "$scratch/edited_sdc.log" \
+            && grep -Eq '^ +\+ set_output_delay 3\.300000 .*m_rec_tdata\[0\]' "$scratch/edited_sdc.log"; then
+        echo "PASS edited_sdc: the edited and the sign-off output delay printed"
+    else
+        echo "FAIL edited_sdc: the edited output delay not printed"
+        failures=$((failures + 1))
+    fi
+    grep -A3 '^FAIL  sdc/func/typ_1p20V_25C' "$scratch/edited_sdc.log"
+fi
 
 if [ "$failures" -gt 0 ]; then echo "test-check-views FAIL: $failures"; exit 1; fi
 echo "test-check-views PASS"
