@@ -21,21 +21,57 @@ REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: revb-synth revb-eco revb-check revb-scan revb-signoff test-eco-cells test-eco-patch
 
-# synthesis of the patched copy with the base settings
-revb-synth: revb
-	@$(REVB_ORFS) clean_synth >/dev/null
-	$(REVB_ORFS) synth
+# Both steps redo their work only when the content of their inputs changes,
+# as the flow's stages do (flow/flow.mk, flow_stage): a content stamp of the
+# inputs (stamps/NAME.sha, rewritten only when a hash changes) and a record of
+# the content the results were built from (stamps/NAME.done). eco/apply.sh
+# writes the copy afresh on every call, with new dates, so dates decide
+# nothing. FLOW_DRY=1 (or make -n) prints the decisions only.
+REVB_STAMPS = $(REVB_WORK)/stamps
+REVB_LOCK   = $(REVB_STAMPS)/.lock
 
-# ECO, final report and GDS. The base database is only read.
-revb-eco: revb-synth
+# Inputs of the synthesis: the copy's RTL (design.json's list) and
+# constraints, the SDC that ORFS reads (config.mk's SDC_FILE), flow/config.mk.
+# Named when the recipe runs, after eco/apply.sh has written the copy.
+REVB_SYNTH_INPUTS = $(FLOW_CONFIG) $(REVB)/design.json $(REVB_RTL) \
+                    $(sort $(wildcard $(REVB)/constraints/*)) constraints/pelotas_dse.sdc
+# Inputs of the ECO besides the netlist and the base database, which enter by
+# their SHA-256 in the record: the script, what it runs and sources
+# (scripts/eco_patch.py, FASTROUTE_TCL, load_design's LAYER_PARASITICS_FILE)
+# and flow/config.mk.
+REVB_ECO_INPUTS = flow/eco_revb.tcl $(FLOW_CONFIG) scripts/eco_patch.py flow/fastroute.tcl flow/set_rc.tcl
+REVB_SYNTH_OUT  = $(REVB_RESULTS)/1_2_yosys.v $(REVB_RESULTS)/1_synth.odb
+REVB_ECO_OUT    = $(REVB_ODB) $(REVB_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.gds
+
+# the + runs them under make -n too: they only hash
+$(REVB_STAMPS)/revb_synth.sha: revb FORCE
+	+@mkdir -p $(@D); new=$@.$$$$.new; test -n "$(REVB_RTL)" || { echo "no RTL listed in $(REVB)/design.json"; exit 1; }; \
+	sha256sum $(REVB_SYNTH_INPUTS) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+
+$(REVB_STAMPS)/revb_eco.sha: FORCE
+	+@mkdir -p $(@D); new=$@.$$$$.new; sha256sum $(REVB_ECO_INPUTS) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+
+# synthesis of the patched copy with the base settings
+revb-synth: revb $(REVB_STAMPS)/revb_synth.sha
+	$(call flow_stage,$(REVB_STAMPS)/revb_synth.done,,$(REVB_SYNTH_OUT),,$(REVB_LOCK),\
+	    $(REVB_ORFS) clean_synth >/dev/null && $(REVB_ORFS) synth)
+
+# ECO, final report and GDS. The base database is only read, and copied under
+# the base flow's lock, so that a base stage being redone side by side is not
+# read half written.
+revb-eco: revb-synth $(REVB_STAMPS)/revb_eco.sha
 	@test -r $(REVB_BASE_ODB) -a -r $(REVB_BASE_SDC) || { echo "no base database at $(REVB_BASE_ODB)"; exit 1; }
-	rm -f $(REVB_RESULTS)/6_*
-	cp $(REVB_BASE_ODB) $(REVB_RESULTS)/6_0_base.odb
-	cp $(REVB_BASE_SDC) $(REVB_RESULTS)/6_0_base.sdc
-	$(REVB_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_0_eco_revb run
-	test -e $(REVB_RESULTS)/6_1_fill.odb
-	$(REVB_ORFS) do-6_report do-gds
-	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc
+	$(call flow_stage,$(REVB_STAMPS)/revb_eco.done,$(REVB_RESULTS)/1_2_yosys.v $(REVB_BASE_ODB) $(REVB_BASE_SDC),$(REVB_ECO_OUT),,$(REVB_LOCK),\
+	    rm -f $(REVB_RESULTS)/6_* && mkdir -p $(dir $(FLOW_LOCK)) && \
+	    flock $(FLOW_LOCK) cp $(REVB_BASE_ODB) $(REVB_BASE_SDC) $(REVB_RESULTS)/ && \
+	    mv $(REVB_RESULTS)/$(notdir $(REVB_BASE_ODB)) $(REVB_RESULTS)/6_0_base.odb && \
+	    mv $(REVB_RESULTS)/$(notdir $(REVB_BASE_SDC)) $(REVB_RESULTS)/6_0_base.sdc && \
+	    $(REVB_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=6_0_eco_revb run && \
+	    test -e $(REVB_RESULTS)/6_1_fill.odb && \
+	    $(REVB_ORFS) do-6_report do-gds && \
+	    cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc)
 
 # standard cells added, resized, moved or removed against the base
 revb-check:
