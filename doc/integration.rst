@@ -188,8 +188,9 @@ committed.
      - gate netlist, and the same with supply pins for LVS
    * - ``pelotas_dse_<corner>.spef``
      - parasitics at each corner
-   * - ``pelotas_dse_func.sdc``, ``pelotas_dse_shift.sdc``
-     - the block's constraints in each mode
+   * - ``pelotas_dse_<mode>_<corner>.sdc``
+     - the block's constraints for the modes ``func`` and ``shift`` at each
+       corner; there is no SDC view without a corner
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The kit has no fast SRAM view at -40 C, so the fast views
@@ -214,26 +215,39 @@ parasitics are extracted with them as sign-off extracts them and their
 capacitance is scaled by 1.12 at slow and 0.88 at fast (the SPEF's
 ``C_UNIT``).
 
-The SDC files are the project's constraints as sign-off reads them at the
-typical corner, with the mode set and the clock tree built, written out by
+The SDC files are the project's constraints as sign-off reads them at each
+corner, with the mode set and the clock tree built, written out by
 ``write_sdc``, and are read as they are. Their port delays refer to a register clock pin inside the
 block (``-reference_pin``), so they serve flat timing with the netlist and
-SPEF, not the Liberty models.
+SPEF, not the Liberty models. That register is the one nearest the mean clock
+arrival at the corner (``at_mean_arrival``), and it differs from corner to
+corner, so each SDC view is written, like each model, in an OpenROAD session
+of its own with only its corner loaded, and belongs to that corner only: a
+top timed flat at a corner reads ``pelotas_dse_<mode>_<corner>.sdc`` with
+the gate netlist, ``pelotas_dse_<corner>.spef`` and the kit's cell and SRAM
+Liberty of the same corner (at fast the SRAMs' -55 C view). The
+views of one mode differ only in the reference pins of their 430 port
+delays. There is no corner-less ``pelotas_dse_<mode>.sdc`` (until run r43
+there was, written at typical), because a top would take it for every
+corner, and ``make check-views`` fails if one is there.
 
 The views of the signed-off layouts of both revisions (runs r31 and r32)
-were built by ``make handoff`` in run r33, three sessions at a time; each
-session took 17 to 23 s and under 0.81 GB. ``make check-views`` (the script
+were built by ``make handoff-all`` in run r43, with the SDC views by corner:
+13 sessions a revision (parasitics, six models, six SDC views), two at a
+time on two cores; each session took 14 to 21 s and under 0.81 GB, and the
+whole target 284 s. ``make check-views`` (the script
 ``scripts/check_views.py``) judges them against the whole sign-off run of
-the same database. Run r41 ran it on r33's views of both revisions with the
-comparison of the SDC text added; every other line came out as in r33:
+the same database. Run r41 added the comparison of the SDC text, which
+failed at slow and fast on the views written at typical only; in r43 every
+check passes on both revisions:
 
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
    * - check
-     - result (r41)
-   * - all 15 views present
+     - result (r43)
+   * - all 19 views present, and no SDC view without a corner
      - pass
    * - SPEF of each corner against sign-off's parasitics
      - equal but for the ``*DATE`` line
@@ -242,21 +256,22 @@ comparison of the SDC text added; every other line came out as in r33:
    * - clock-to-output ``clk`` to ``m_rec_tdata[0]`` at 1 fF, rising from
        fast to typ to slow in each mode
      - 2.428, 3.576 and 5.623 ns (base; revision B 5.624 ns at slow)
-   * - OpenSTA on the netlist, typical SPEF and ``func`` SDC only, against
+   * - OpenSTA on the netlist, typical SPEF and typical ``func`` SDC only, against
        sign-off's worst ``func`` items at typical (within 2 ps)
      - base setup 2.0301 ns, hold 0.0749 ns; revision B setup 2.0293 ns,
        hold 0.0752 ns; equal to sign-off's
    * - LEF abstract and every Liberty file read back into OpenROAD
      - no error, 220 pins in the abstract
    * - text of each SDC view against the constraints sign-off wrote for the
-       same mode: ``timing/<mode>/<corner>/effective.sdc`` at each corner
-       and, for ``func``, power's ``mode.sdc`` (all of it) and ``ports.sdc``
+       same mode at the view's own corner only:
+       ``timing/<mode>/<corner>/effective.sdc`` and, for the typical
+       ``func`` view, power's ``mode.sdc`` (all of it) and ``ports.sdc``
        (each of its commands in the view), after the normalization below
-     - typical: equal, 667 commands in each mode, both revisions; power's
-       ``mode.sdc`` equal, its ``ports.sdc`` (218 commands) in the view;
-       slow and fast: **fail** in both modes and both revisions, 430 port
-       delays a mode that differ only in ``-reference_pin`` (below), so
-       ``make check-views`` exits 1
+     - equal, 667 commands in each of the six views, both revisions;
+       power's ``mode.sdc`` equal, its ``ports.sdc`` (218 commands) in the
+       view (r41, with one view a mode written at typical: slow and fast
+       **failed**, 430 port delays a mode differing only in
+       ``-reference_pin``, below)
 
 The SDC text is compared with what sign-off itself wrote: each timing
 session of sign-off (``timing/<mode>/<corner>/sta.tcl``) sources
@@ -269,7 +284,7 @@ in a backslash is joined to the next, blank lines and lines starting with
 ``#`` are dropped, runs of white space become one space, the figures of
 ``set_load``, ``set_max_capacitance`` and ``set_min_capacitance`` are
 converted to pF from the unit of the session that wrote the file (the
-view's from the cell Liberty's ``capacitive_load_unit``, sign-off's from
+view's from its corner's cell Liberty's ``capacitive_load_unit``, sign-off's from
 the ``set_cmd_units`` of its script), every number standing alone between
 white space or braces is rewritten with six decimals, and the commands are
 compared as sorted lists (``write_sdc`` writes the timer's state, in which
@@ -279,12 +294,13 @@ differ only in ``-reference_pin`` are printed as one line a pair of
 reference pins, with both pins' clock arrivals from sign-off's ``sta.tsv``
 of that corner.
 
-The SDC view is written at the typical corner, and equals sign-off's
-typical constraints in each mode. At slow and fast it does not: the SDC
-takes as ``-reference_pin`` the register nearest the mean clock arrival
-(``at_mean_arrival``), and sign-off, which sources the SDC at each corner,
-picks a different register there for both clocks. Sign-off's clock
-arrivals of the two pins (view's minus sign-off's), same in both modes:
+Up to r41 there was one SDC view a mode, written at the typical corner. It
+equalled sign-off's typical constraints in each mode, but not the slow and
+fast ones: the SDC takes as ``-reference_pin`` the register nearest the
+mean clock arrival (``at_mean_arrival``), and sign-off, which sources the
+SDC at each corner, picks a different register there for both clocks.
+Sign-off's clock arrivals of the two pins (typical view's minus
+sign-off's), same in both modes (r41):
 
 .. list-table::
    :header-rows: 1
@@ -306,19 +322,25 @@ arrivals of the two pins (view's minus sign-off's), same in both modes:
      - +0.3 ps
      - +0.5 ps
 
-A top timed at slow or fast with the view therefore places the block's
-port budgets up to 23 ps away from where sign-off placed them. The
-comparison fails on this until the views carry the reference pins of each
-corner or the constraints fix one; r41 changed neither. Loads differ only
-in their unit (pF in the view, fF in ``effective.sdc``), as on r10's views.
+A top timed at slow or fast with that view placed the block's port
+budgets up to 23 ps away from where sign-off placed them. Since r43 each
+corner has its own view, whose reference pins are sign-off's at that
+corner (base, slow: ``u_ahb_regs.hrdata[30]`` and
+``u_labeler.u_hold_ds.held[55]``; fast: ``u_ahb_regs.width[0]`` and
+``u_labeler.hot1[4]``), and the typical views are byte for byte those of
+r33. Loads differ only in their unit (pF in the view, fF in
+``effective.sdc``), as on r10's views.
 On r10's views a typical ``func`` model written with every derate set to
 1.0 was identical to the one written with the SDC's derates, not repeated.
 
 ``make test-check-views`` shows the check failing on a fast model replaced
 by the slow one, an edited SPEF capacitance, a missing LEF, a sign-off
-report without slack items and a ``func`` SDC view with one output delay
-edited (``m_rec_tdata[0]``, 3.3 to 3.31 ns), which fails the typical
-comparison that the unedited views pass and prints both lines. A fast
+report without slack items, the slow ``func`` SDC view replaced by the
+typical one (the 430 differing reference pins printed), a corner-less
+``pelotas_dse_func.sdc`` beside the views, and the typical ``func`` SDC
+view with one output delay edited (``m_rec_tdata[0]``, 3.3 to 3.31 ns),
+which fails the comparison and prints both lines; the unedited views pass
+all eight SDC comparisons (run r43). A fast
 model with the slow corner's clock-to-output, as described above, fails the
 order check.
 

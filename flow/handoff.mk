@@ -22,8 +22,12 @@ pin-table:
 # views
 # Every timing view is written in an OpenROAD session of its own, one mode
 # and corner each, because with several corners loaded OpenROAD gives the
-# fast model the slow corner's clock-to-output.
-HANDOFF_TIMING = func_slow func_typ func_fast shift_slow shift_typ shift_fast func_sdc shift_sdc
+# fast model the slow corner's clock-to-output. The SDC views too are one a
+# mode and corner (MODE_CORNER_sdc), since the reference register that the
+# constraints pick for the port delays differs by corner; func_typ_sdc also
+# writes the LEF abstract and the netlists.
+HANDOFF_TIMING = func_slow func_typ func_fast shift_slow shift_typ shift_fast \
+	func_slow_sdc func_typ_sdc func_fast_sdc shift_slow_sdc shift_typ_sdc shift_fast_sdc
 
 HANDOFF_SESSION = env VIEWS_ODB=$(HANDOFF_ODB) VIEWS_DIR=$(HANDOFF_DIR) sh -c ' \
 	/usr/bin/time -f "$$0: %e s, %M kB" -o $(HANDOFF_DIR)/logs/$$0.time \

@@ -43,14 +43,12 @@ if {$step eq "parasitics"} {
     exit
 }
 
-# timing views: a model for one mode and corner, or the SDC of one mode
-if {![regexp {^(func|shift)_(slow|typ|fast|sdc)$} $step -> mode corner]} {
-    error "write_views: VIEWS_STEP must be parasitics, MODE_CORNER or MODE_sdc (func_slow, shift_sdc, ...), not $step"
+# timing views: a model or the SDC of one mode at one corner, the only corner
+# loaded in the session
+if {![regexp {^(func|shift)_(slow|typ|fast)(_sdc)?$} $step -> mode corner sdc]} {
+    error "write_views: VIEWS_STEP must be parasitics, MODE_CORNER or MODE_CORNER_sdc (func_slow, shift_typ_sdc, ...), not $step"
 }
-set model [expr {$corner ne "sdc"}]
-if {!$model} {
-    set corner typ
-}
+set model [expr {$sdc eq ""}]
 lassign [dict get $corners $corner] name sram_name scale
 read_liberty $cell_libs/sg13g2_stdcell_$name.lib
 foreach sram $srams {
@@ -66,9 +64,11 @@ set ::flow_sdc 0
 
 # A model is made without the SDC's port drivers. It keeps one setup or hold
 # margin for each input, so an sg13g2_buf_4 left in would be counted again
-# behind the top's own driver. The SDC view keeps them, and is written in a
-# session of its own because the drivers also move the clock arrivals from
-# which the SDC picks its reference registers.
+# behind the top's own driver. The SDC views keep them, and are written in
+# sessions of their own because the drivers also move the clock arrivals from
+# which the SDC picks its reference registers. Those arrivals differ by
+# corner, and so does the register nearest their mean (at_mean_arrival), so
+# there is an SDC view for each mode and corner, none without a corner.
 if {$model} {
     rename set_driving_cell sdc_set_driving_cell
     proc set_driving_cell {args} {}
@@ -80,9 +80,9 @@ if {$model} {
     exit
 }
 
-# SDC, abstract and netlist
-write_sdc -no_timestamp -digits 6 $out/${design}_$mode.sdc
-if {$mode eq "func"} {
+# SDC of the mode at this corner; abstract and netlist once, with func at typical
+write_sdc -no_timestamp -digits 6 $out/${design}_${mode}_$name.sdc
+if {$mode eq "func" && $corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
     # Filler cells are left out of the netlists. They join no signal net, and

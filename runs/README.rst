@@ -427,3 +427,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r41_sdc_views.rst``
+   * - r43
+     - ``600d029``
+     - hand-off SDC views by corner: one ``pelotas_dse_<mode>_<corner>.sdc`` per mode and corner, each written in a session with only its corner loaded, no corner-less SDC view (19 views); ``make handoff-all`` exit 0 in 284 s on cores 9-10, both check-views PASS, each SDC view equal to sign-off's effective constraints at its own corner (r41's slow and fast failures gone, reference pins now sign-off's); test-check-views PASS with a typical view in the slow one's place and a corner-less view rejected
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r43_sdc_views_by_corner.rst``

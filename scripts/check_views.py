@@ -6,27 +6,31 @@ usage: check_views.py VIEWS_DIR SIGNOFF_OUT [--work DIR]
 VIEWS_DIR is build/handoff/<rev>, SIGNOFF_OUT the folder of the whole
 sign-off run of the same database (build/signoff/full or revb_full).
 
-1. Every view is there.
+1. Every view is there (19: GDS, LEF, two netlists, a SPEF for each corner,
+   a Liberty model and an SDC view for each mode and corner), and no SDC
+   view without a corner (pelotas_dse_<mode>.sdc) is.
 2. The SPEF of each corner equals sign-off's parasitics but for the *DATE line.
 3. Each of the six timing models has the block's 220 pins, and the
    clock-to-output from clk to m_rec_tdata[0] at 1 fF (the first entry of its
    cell_rise and cell_fall tables) rises from fast to typ to slow. A model
    written with several corners loaded gives the fast view the slow corner's
    figure, which this catches.
-4. OpenSTA on the gate netlist, typical SPEF and func SDC view alone gives
+4. OpenSTA on the gate netlist, typical SPEF and typical func SDC view alone gives
    setup and hold WNS within 2 ps of sign-off's worst func items at typical
    (setup, output setup and recovery; hold, output hold and removal).
 5. OpenROAD reads the LEF abstract (220 pins) and every Liberty file back.
-6. The text of each SDC view equals, after the normalization below, the
-   effective constraints that sign-off wrote for the same mode at each corner
+6. The text of each SDC view (pelotas_dse_<mode>_<corner>.sdc) equals, after
+   the normalization below, the effective constraints that sign-off wrote for
+   the same mode at the same corner, and at that corner only
    (timing/<mode>/<corner>/effective.sdc, write_sdc after its sta.tcl sourced
-   the project's SDC with SIGNOFF_MODE set); for func also power/mode.sdc,
-   and power/ports.sdc must be a part of it. Normalization, applied to both
+   the project's SDC with SIGNOFF_MODE set); the typical func view also
+   equals power/mode.sdc (written at typical), and power/ports.sdc must be a
+   part of it. Normalization, applied to both
    texts: a line ending in a backslash is joined to the next; blank lines and
    lines starting with '#' are dropped; runs of white space become one
    space; capacitances (the figures of set_load, set_max_capacitance and
    set_min_capacitance) are converted to pF from the unit of the session that
-   wrote the file (the view's from the cell Liberty's capacitive_load_unit,
+   wrote the file (the view's from its corner's cell Liberty's capacitive_load_unit,
    sign-off's from the set_cmd_units of its script); every number standing
    alone between white space or braces is rewritten with six decimals
    (%.6f); the commands are compared as sorted lists, since write_sdc
@@ -222,13 +226,16 @@ def main():
         return finish()
 
     # 1. files
-    expected = [f'{DESIGN}.gds', f'{DESIGN}.lef', f'{DESIGN}.v', f'{DESIGN}_pg.v',
-                f'{DESIGN}_func.sdc', f'{DESIGN}_shift.sdc']
+    expected = [f'{DESIGN}.gds', f'{DESIGN}.lef', f'{DESIGN}.v', f'{DESIGN}_pg.v']
     expected += [f'{DESIGN}_{c}.spef' for c in CORNERS]
     expected += [f'{DESIGN}_{m}_{c}.lib' for m in MODES for c in CORNERS]
+    expected += [f'{DESIGN}_{m}_{c}.sdc' for m in MODES for c in CORNERS]
     missing = [name for name in expected if not (views / name).is_file()]
-    result('files', not missing, f'{len(expected) - len(missing)} of {len(expected)} views'
-           + (f', missing {missing}' if missing else ''))
+    # an SDC view without a corner would be taken for every corner
+    cornerless = [f'{DESIGN}_{m}.sdc' for m in MODES if (views / f'{DESIGN}_{m}.sdc').exists()]
+    result('files', not missing and not cornerless, f'{len(expected) - len(missing)} of {len(expected)} views'
+           + (f', missing {missing}' if missing else '')
+           + (f', SDC views without a corner {cornerless}' if cornerless else ''))
     if missing:
         return finish()
 
@@ -277,7 +284,7 @@ def main():
 read_verilog {views.resolve()}/{DESIGN}.v
 link_design {DESIGN}
 read_spef {views.resolve()}/{DESIGN}_typ_1p20V_25C.spef
-read_sdc {views.resolve()}/{DESIGN}_func.sdc
+read_sdc {views.resolve()}/{DESIGN}_func_typ_1p20V_25C.sdc
 puts "VIEWS setup [format %.5f [worst_slack -max]]"
 puts "VIEWS hold [format %.5f [worst_slack -min]]"
 exit
@@ -318,21 +325,21 @@ puts "VIEWS lef_pins [llength [$master getMTerms]]"
            f'{lef_pins.group(1) if lef_pins else "unread"}, {libs_read} Liberty files read, '
            f'{len(errors)} errors; see {log}')
 
-    # 6. SDC views against sign-off's effective constraints of the same mode
-    try:
-        view_units = units_of_liberty(pathlib.Path(
-            f'{flow_home}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib'))
-    except (OSError, ValueError) as error:
-        result('sdc', False, str(error))
-        return finish()
-    for mode in MODES:
-        view = views / f'{DESIGN}_{mode}.sdc'
-        ours = sdc_commands(view, view_units)
+    # 6. each SDC view against sign-off's effective constraints of the same
+    # mode at its own corner
+    for mode, corner in ((m, c) for m in MODES for c in CORNERS):
+        view = views / f'{DESIGN}_{mode}_{corner}.sdc'
+        try:
+            view_units = units_of_liberty(pathlib.Path(
+                f'{flow_home}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{corner}.lib'))
+            ours = sdc_commands(view, view_units)
+        except (OSError, ValueError) as error:
+            result(f'sdc/{mode}/{corner}', False, f'view unreadable: {error}')
+            continue
         # (label, file, the script that wrote or read it, the command there, whether a part)
         references = [(corner, signoff / 'timing' / mode / corner / 'effective.sdc',
-                       signoff / 'timing' / mode / corner / 'sta.tcl', 'constraints effective.sdc', False)
-                      for corner in CORNERS]
-        if mode == 'func':
+                       signoff / 'timing' / mode / corner / 'sta.tcl', 'constraints effective.sdc', False)]
+        if mode == 'func' and corner == 'typ_1p20V_25C':
             references += [('power', signoff / 'power' / 'mode.sdc', signoff / 'power' / 'clocks.tcl',
                             'write_sdc', False),
                            ('power_ports', signoff / 'power' / 'ports.sdc', signoff / 'power' / 'power.tcl',
@@ -345,6 +352,8 @@ puts "VIEWS lef_pins [llength [$master getMTerms]]"
                 written_mode = re.search(r'"SIGNOFF_MODE" "(\w+)"', setting)
                 if label != 'power_ports' and (not written_mode or written_mode.group(1) != mode):
                     raise ValueError(f'{script} does not set SIGNOFF_MODE {mode}')
+                if label == corner and f'"SIGNOFF_CORNER" "{corner}"' not in setting:
+                    raise ValueError(f'{script} does not set SIGNOFF_CORNER {corner}')
                 theirs = sdc_commands(sdc, units_of_script(script, command))
             except (OSError, ValueError) as error:
                 result(name, False, f'sign-off constraints unreadable: {error}')

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # scripts/check_views.py must fail on a fast model with the slow corner's
 # clock-to-output, on an edited SPEF, on a missing view, on a sign-off
-# report without its slack items and on an SDC view with one output delay
-# edited (where the unedited view passes the same comparison)
+# report without its slack items, on a slow SDC view written at typical, on
+# an SDC view without a corner beside the others and on an SDC view with one
+# output delay edited (where the unedited views pass the same comparison)
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -64,23 +65,46 @@ ln -s "$(readlink -f "$signoff/parasitics")" "$scratch/signoff/parasitics"
 echo '{"checks": {"slack": {"items": []}}}' >"$scratch/signoff/report.json"
 expect_fail empty_report flat_sta "$scratch/signoff"
 
-# one output delay in the func SDC view changed from 3.3 to 3.31 ns; the
-# unedited views must pass the comparison at typical, the edited one fail it
-# and print the edited line
+# the unedited views must pass every SDC comparison (each view against its
+# own corner), so that the faults below are what fails
 copy_views
 python3 scripts/check_views.py "$scratch/views" "$signoff" --work "$scratch/work_sdc_control" \
     >"$scratch/sdc_control.log" 2>&1
-if grep -q '^PASS  sdc/func/typ_1p20V_25C: ' "$scratch/sdc_control.log"; then
-    echo "PASS sdc_control: sdc/func/typ_1p20V_25C passes on the unedited views"
+sdc_passed=$(grep -c '^PASS  sdc/' "$scratch/sdc_control.log")
+if [ "$sdc_passed" -eq 8 ] && ! grep -q '^FAIL  sdc/' "$scratch/sdc_control.log"; then
+    echo "PASS sdc_control: all 8 SDC comparisons pass on the unedited views"
 else
-    echo "FAIL sdc_control: sdc/func/typ_1p20V_25C does not pass on the unedited views"
+    echo "FAIL sdc_control: $sdc_passed of 8 SDC comparisons pass on the unedited views"
     grep '^[A-Z]* *sdc/' "$scratch/sdc_control.log"
     failures=$((failures + 1))
 fi
-rm "$scratch/views/pelotas_dse_func.sdc"
+
+# the slow func SDC view replaced by the typical one, as r41's views were
+# used at every corner: its reference pins are typical's
+copy_views
+rm "$scratch/views/pelotas_dse_func_slow_1p08V_125C.sdc"
+cp "$views/pelotas_dse_func_typ_1p20V_25C.sdc" "$scratch/views/pelotas_dse_func_slow_1p08V_125C.sdc"
+expect_fail typ_as_slow_sdc 'sdc/func/slow_1p08V_125C' "$signoff"
+if grep -Eq '^ +[0-9]+ port delays differ only in -reference_pin' "$scratch/typ_as_slow_sdc.log"; then
+    echo "PASS typ_as_slow_sdc: the differing reference pins printed"
+else
+    echo "FAIL typ_as_slow_sdc: no reference pins printed"
+    failures=$((failures + 1))
+fi
+grep -A2 '^FAIL  sdc/func/slow_1p08V_125C' "$scratch/typ_as_slow_sdc.log"
+
+# an SDC view without a corner beside the views of each corner
+copy_views
+cp "$views/pelotas_dse_func_typ_1p20V_25C.sdc" "$scratch/views/pelotas_dse_func.sdc"
+expect_fail cornerless_sdc files "$signoff"
+
+# one output delay in the typical func SDC view changed from 3.3 to 3.31 ns;
+# the edited view must fail its comparison and print the edited line
+copy_views
+rm "$scratch/views/pelotas_dse_func_typ_1p20V_25C.sdc"
 sed -E 's/^set_output_delay 3\.300000 (-clock \[get_clocks \{clk\}\] -max .*\[get_ports \{m_rec_tdata\[0\]\}\])$/set_output_delay 3.310000 \1/' \
-    "$views/pelotas_dse_func.sdc" >"$scratch/views/pelotas_dse_func.sdc"
-if cmp -s "$views/pelotas_dse_func.sdc" "$scratch/views/pelotas_dse_func.sdc"; then
+    "$views/pelotas_dse_func_typ_1p20V_25C.sdc" >"$scratch/views/pelotas_dse_func_typ_1p20V_25C.sdc"
+if cmp -s "$views/pelotas_dse_func_typ_1p20V_25C.sdc" "$scratch/views/pelotas_dse_func_typ_1p20V_25C.sdc"; then
     echo "FAIL edited_sdc: no output delay of m_rec_tdata[0] found to edit"
     failures=$((failures + 1))
 else
