@@ -136,6 +136,21 @@ revb-model: revb
 
 revb-bench: revb
 	signoff run $(REVB_CONFIG) -D copy=$(REVB) --only lock,design,bench --out build/signoff/revb-bench
+# clock structure and cost of a database (scripts/clock_cost.tcl): on
+# sign-off's extraction by default, or on the flow's estimate with
+# COST_SPEF_DIR= and COST_ESTIMATE=placement or global_routing
+COST_ODB      ?= $(SIGNOFF_ODB)
+COST_SPEF_DIR ?= build/signoff/full/parasitics
+COST_ESTIMATE ?= placement
+COST_ACTIVITY ?= build/signoff/full/activity/activity.tcl
+COST_OUT      ?= build/clock_cost/clock_cost.txt
+.PHONY: clock-cost
+clock-cost:
+	@mkdir -p $(dir $(COST_OUT))
+	COST_ODB=$(COST_ODB) COST_SPEF_DIR=$(COST_SPEF_DIR) COST_ESTIMATE=$(COST_ESTIMATE) \
+	    COST_ACTIVITY=$(COST_ACTIVITY) COST_OUT=$(COST_OUT) \
+	    openroad -threads $(NUM_CORES) -exit -no_init -no_splash scripts/clock_cost.tcl
+
 include flow/handoff.mk
 
 include eco/revb.mk

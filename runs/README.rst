@@ -427,6 +427,16 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r41_sdc_views.rst``
+   * - r42
+     - ``51edeb6``
+     - flow and revision-B stages decided by the content of their inputs, not dates; ORFS's finish re-merged the GDS on every call (phony ``check-klayout`` prerequisite), the cause of r37's re-merge; on a scratch copy no stage redone after new dates everywhere or side by side runs, revision-B ECO redone alone after a script change
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r42_make_stamps.rst``
    * - r43
      - ``600d029``
      - hand-off SDC views by corner: one ``pelotas_dse_<mode>_<corner>.sdc`` per mode and corner, each written in a session with only its corner loaded, no corner-less SDC view (19 views); ``make handoff-all`` exit 0 in 284 s on cores 9-10, both check-views PASS, each SDC view equal to sign-off's effective constraints at its own corner (r41's slow and fast failures gone, reference pins now sign-off's); test-check-views PASS with a typical view in the slow one's place and a corner-less view rejected
@@ -437,3 +447,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r43_sdc_views_by_corner.rst``
+   * - r44
+     - ``51edeb6``
+     - release 1.0's clock structure and cost (``scripts/clock_cost.tcl``): ``clk`` register latency mean 4.097 ns slow, 1.806 ns fast, spread 0.548 ns at slow, SRAM advance 0.70 to 0.96 ns slow and 0.27 to 0.44 ns fast on sign-off's extraction; 23.2 stages on average, 1,546 ``buf_16`` and 105 delay cells; clock power 21.911 of 61.181 mW at typ
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r44_clock_baseline.rst``
