@@ -502,6 +502,100 @@ centre, and the same again on the buffers up to a root beside the
 crossed the die several times (r10, -0.36 ns of recovery). ``hresetn`` has
 187 loads in the ``hclk`` domain and is left to the repair.
 
+Clock plan for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 reaches the ``clk`` registers about 4.1 ns after the port at slow
+(23 stages on average, 26 at most) and spends 21.9 mW of its 61.4 mW in the
+clock network at typ (run r44). Three things make it deep: the tree builder
+buffers every branch each 100 um with ``sg13g2_buf_16``, the gated groups
+hang behind a tap's own tree, and 54 delay cells then bring every group to
+the latest one. Release 1.1 builds the ``clk`` tree from the floorplan
+instead, and the targets are a mean register latency of at most 2.5 ns at
+slow and 1.4 ns at fast, a spread no wider than 1.0's, and at most 90% of
+1.0's clock power.
+
+The trunk (``flow/clock_trunk.tcl``) starts with a root buffer at the south
+``clk`` port. Because nothing below TopMetal1 crosses the macro rows from
+north to south, it climbs the east column to a junction at the height
+between the channels (about 739 um). The junction drives one hub for each
+region: channel A's hub and channel B's hub stand in the east column at the
+middle height of their channels, about 370 um above and below the junction,
+and the east column's hub stands at the junction. Each hub drives a
+register buffer, and each register buffer drives one route for every group
+root in its region. The group roots are the five clock gates, each moved to
+the centre of its own registers (outside the macro halos), and one tap
+buffer for each region's ungated registers. Every route has exactly two
+repeaters, evenly spaced, up or down the east column and then along the
+channel, so that all groups are the same number of stages from the port.
+Routes run vertically on Metal4 and horizontally on Metal5.
+
+The repeater spacing follows from the wire's RC at slow. A ``sg13g2_buf_16``
+has about 0.31 kOhm of output resistance (its Liberty delay rises from
+0.083 ns at 1 fF to 0.198 ns at 374 fF) and 16 fF of input. Metal5 has
+0.68 Ohm/um and, with sign-off's 1.12 at slow, 0.217 fF/um. Over a span of
+L um the delay is about 0.083 + 0.31 (0.217 L + 16) fF + 0.38 r c L2, which
+is 0.15 ns at 600 um (0.25 ns/mm) and gives a transition near 0.15 ns at the
+far end. Longer spans gain little delay per millimetre and raise that
+transition, so repeaters are at most 600 um apart. Below the group roots
+the tree builder uses ``sg13g2_buf_8`` between levels, at most 400 um apart
+(about 100 fF for a ``buf_8``, the same transition), and ``sg13g2_buf_4``
+at the leaves, with clusters of at most seven registers under Liberty's
+fanout limit of 8. A ``buf_4`` leaf drives its seven clock pins (19 fF) and
+about 15 fF of wire in 0.15 ns, where 1.0 used a ``buf_16``.
+
+Matched stage counts leave the routes' lengths (104 to 1,305 um from the
+hub) and the groups' own tree depths to balance. Delay cells in front of a
+group root take up that remainder. The plan allows at most 0.5 ns of it at
+slow for any group.
+
+The SRAM rows hang on the hubs of the channels that their pins face, ahead
+of the register buffers: a route from the hub to the middle of the row's pin
+edge, repeated at the same spacing, one ``buf_8`` there and one ``buf_4``
+beside each macro's clock pins (``flow/sram_clock_branch.tcl``). The common
+clock path of a register and a macro then runs up to the hub, and the delay
+that makes the advance sits on the register side alone.
+
+The advance is derived from the data pins, whose hold is the largest: the
+Liberty tables of ``A_DIN`` give 1.01 ns at slow and 0.38 ns at fast with
+0.06 ns transitions on clock and data (the address pins need 0.85 and
+0.34 ns). The fastest scan flop gives 0.27 ns at slow and 0.12 ns at fast
+from clock to output, and hold has 0.05 ns of uncertainty. The 5% derate
+makes the launching register's clock early and the macro's late on the part
+of the path that they do not share. With A the advance of the macro against
+that register and U the register's latency beyond the hub, hold is met when
+1.05 A >= h + 0.05 - 0.95 t + 0.10 U. At slow (U about 2.0 ns) that is
+0.96 ns, and at fast (U about 0.9 ns) 0.39 ns. The register that drives a
+macro pin can be the earliest of all, so the spread below the mean is added
+(0.16 ns at slow and 0.09 ns at fast in 1.0): 1.12 and 0.48 ns against the
+mean register latency. The window is therefore 1.15 to 1.45 ns at slow and
+at least 0.50 ns at fast. It is one-sided: the read path has about 2.2 ns to
+spare at 1.15 ns and gains with a larger advance, and writes have about
+7 ns. The upper bound only keeps the registers from being delayed further
+than they need. The branch script puts delay cells (``dlygate4sd3``,
+``dlygate4sd1`` and ``buf_2``, about 0.62, 0.25 and 0.12 ns at slow) in
+front of each leaf until its macro lies in the window at both corners, and
+the flow stops with an error (FLW-0944) when a macro cannot be brought into
+it.
+
+The mean register latency is then the trunk delay to the hub plus the
+larger of the register depth below the hub and the SRAM depth below the hub
+plus the advance. The trunk (root, one repeater, junction and hub) takes
+about 0.6 ns at slow and 0.27 ns at fast. The SRAM depth (one or two
+repeaters, the row and leaf buffers) is about 0.5 ns at slow, so the SRAM
+side asks for 1.65 ns below the hub at slow and 0.75 ns at fast. If the
+register side is shallower, the branch script delays every region's
+register buffer until the latest macro has its advance, and the SRAMs govern.
+The register depth below the hub is the register buffer, two repeaters, the
+group root and the builder's tree, about 1.5 ns at slow if the tree is
+five levels. Which side governs is read from the tree-stage report of each
+run (``flow/post_cts.tcl``).
+
+The release 1.0 tree moved about 1.6 ns earlier at slow and 0.6 ns at fast
+under this plan, so a chip balanced on 1.0's views misses hold at the
+block's outputs (about 0.48 ns at fast); the chip rebalances its own tree on
+the 1.1 views (see the integration notes).
+
 Scan chains
 ~~~~~~~~~~~
 

@@ -98,10 +98,14 @@ export PLACE_PINS_ARGS        = -min_distance 5 -min_distance_in_tracks
 
 # clock tree
 # Clusters of 7 leave every leaf a free slot under the Liberty fanout limit
-# of 8, for the registers that flow/post_cts.tcl moves off branch nets.
+# of 8, for the registers that flow/post_cts.tcl moves off branch nets. The
+# tree builder works below the trunk's group roots (flow/clock_trunk.tcl)
+# with sg13g2_buf_8 between levels and sg13g2_buf_4 at the leaves. A buf_8
+# drives 400 um of Metal4 or Metal5 and the next level (about 100 fF at
+# slow) with a transition near 0.15 ns, hence the buffer distance.
 export CTS_CLUSTER_SIZE       = 7
 export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

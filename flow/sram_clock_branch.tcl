@@ -1,20 +1,21 @@
 # SRAM clock branch with the clock advance
 
 # The SRAM clock pins, detached before the tree was built, get a branch of
-# their own from the clk port: a root buffer by the port, one buffer for each
-# macro row at the middle of its pin edge, and one leaf buffer beside each
-# macro's clock pins. Delay cells in front of the leaves then bring every
-# macro to the advance that the specification derives: the macro clock
-# arrives 1.0 ns before the mean register clock at the slow corner, within
-# advance_tolerance. The fast corner follows from the same cells.
+# their own from the trunk: one buffer in the middle of each macro row's pin
+# edge, fed from the hub of the channel that the pins face, and one leaf
+# buffer beside each macro's clock pins. The register side of every hub is
+# then delayed until the latest macro is a full advance ahead of the mean
+# register clock, and delay cells in front of the other leaves bring each
+# macro into the advance window of the specification (Clocking and resets,
+# SRAM clock advance), at slow and at fast.
 source $::env(PELOTAS_FLOW_DIR)/clock_report.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(PELOTAS_MACRO_HALO)
-set advance_target 1.0e-9
-set advance_tolerance 0.15e-9
+set ::sram_advance_min [dict create slow 1.15e-9 fast 0.50e-9]
+set ::sram_advance_max [dict create slow 1.45e-9]
 
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -73,19 +74,7 @@ foreach entry $::sram_clock_pins {
     dict set rows $key $inst_name y $leaf_y
 }
 
-# root buffer beside the clk port
-set port [$block findBTerm clk]
-set port_net [$port getNet]
-set port_box [[lindex [$port getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set root_y [expr {[$core yMin] / double($dbu) + 10.0}]
-set root [add_cell sg13g2_buf_16 sram_clk_root $root_x $root_y]
-set trunk [add_clock_net sram_clk_trunk]
-[$root findITerm A] connect $port_net
-[$root findITerm X] connect $trunk
-
-# row and leaf buffers
+# row and leaf buffers, each row from the hub of the channel its pins face
 set leaves {}
 set row_index 0
 foreach row_y [lsort -integer [dict keys $rows]] {
@@ -96,9 +85,15 @@ foreach row_y [lsort -integer [dict keys $rows]] {
         set y [dict get $info y]
     }
     set row_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set region [expr {[um $y] >= $::trunk_split_y ? "a" : "b"}]
+    lassign [dict get $::trunk_hubs $region] hub_net regs_net hub_xy
+    set row_xy [list [um $row_x] [um $y]]
+    set length [expr {abs([lindex $row_xy 0] - [lindex $hub_xy 0]) + abs([lindex $row_xy 1] - [lindex $hub_xy 1])}]
+    set stages [expr {max(0, int(ceil($length / double([um $::trunk_spacing]))) - 1)}]
+    set net [trunk_route $hub_net $hub_xy $row_xy $stages sram_clk_route$row_index]
     set row_buffer [add_cell sg13g2_buf_8 sram_clk_row$row_index $row_x $y]
     set row_net [add_clock_net sram_clk_row${row_index}_net]
-    [$row_buffer findITerm A] connect $trunk
+    [$row_buffer findITerm A] connect $net
     [$row_buffer findITerm X] connect $row_net
     dict for {inst_name info} $macros {
         set xs [dict get $info xs]
@@ -113,14 +108,13 @@ foreach row_y [lsort -integer [dict keys $rows]] {
         }
         lappend leaves [list $leaf [dict get $info pins] $inst_name]
     }
+    utl::report [format "SRAM clock branch: row %d from hub %s, %.1f um with %d repeaters" \
+        $row_index $region [expr {$length / double($dbu)}] $stages]
     incr row_index
 }
-# long trunk wires get repeaters, as the tree builder's own nets do
-estimate_parasitics -placement
-repair_clock_nets
 global_connect
 detailed_placement
-utl::report "SRAM clock branch: 1 root, $row_index row and [llength $leaves] leaf buffers"
+utl::report "SRAM clock branch: $row_index row and [llength $leaves] leaf buffers"
 
 # Arrival of a leaf's macro clock, the latest of its pins, at one corner
 proc leaf_arrival {leaf corner} {
@@ -145,41 +139,89 @@ proc register_mean {corner} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# delay trim, a cell a round in front of each leaf that is still early
-# Delay cells at the slow corner: dlygate4sd3 about 0.6 ns, dlygate4sd1 about
-# 0.25 ns, so a leaf never lands more than about 0.1 ns past the target.
-# A cell is left out where it would take the fast-corner advance under the
-# 0.28 ns that a bare register-to-pin path needs (0.30 ns with margin). The
-# cells run at about half their slow delay at fast; r10 had one macro at
-# 0.26 ns there with the slow trim alone.
-set fast_minimum 0.30e-9
-set fast_delay [dict create sg13g2_dlygate4sd3_1 0.30e-9 sg13g2_dlygate4sd1_1 0.13e-9]
-set added 0
-set held 0
+proc leaf_advances {leaves} {
+    set advances {}
+    foreach corner {slow fast} {
+        set mean [register_mean $corner]
+        foreach leaf $leaves {
+            dict set advances [lindex $leaf 2] $corner [expr {$mean - [leaf_arrival $leaf $corner]}]
+        }
+    }
+    return $advances
+}
+
+# register side later until the latest macro has its full advance
+# Each round puts one cell in front of every region's register buffer.
+set margin 0.05e-9
+set padded 0
 for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
-    set target [expr {[register_mean slow] - $advance_target}]
-    set fast_mean [register_mean fast]
+    set advances [leaf_advances $leaves]
+    set deficit [dict create]
+    foreach corner {slow fast} {
+        set least [tcl::mathfunc::min {*}[lmap {name values} $advances {dict get $values $corner}]]
+        dict set deficit $corner [expr {[dict get $::sram_advance_min $corner] + $margin - $least}]
+    }
+    if {[dict get $deficit slow] <= 0 && [dict get $deficit fast] <= 0} break
+    set master [expr {[dict get $deficit slow] > 0.45e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    clock_trunk_delay_registers $master
+    incr padded
+}
+utl::report "SRAM clock branch: $padded delay cells in front of each register buffer"
+
+# delay trim, a cell a round in front of each leaf that is still early
+# At slow, dlygate4sd3 gives about 0.6 ns, dlygate4sd1 about 0.25 ns and a
+# buf_2 about 0.12 ns, and at fast less than half of that. A cell goes in
+# only where the macro keeps its minimum advance at both corners afterwards.
+# The buf_2 step is there because the window is only 0.3 ns wide at slow.
+set cell_delay [dict create \
+    sg13g2_dlygate4sd3_1 [dict create slow 0.62e-9 fast 0.30e-9] \
+    sg13g2_dlygate4sd1_1 [dict create slow 0.25e-9 fast 0.13e-9] \
+    sg13g2_buf_2         [dict create slow 0.12e-9 fast 0.05e-9]]
+set added 0
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set advances [leaf_advances $leaves]
     set inserted 0
     foreach leaf $leaves {
-        set gap [expr {$target - [leaf_arrival $leaf slow]}]
-        if {$gap <= $advance_tolerance} continue
-        set master [expr {$gap > 0.45e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-        set fast_advance [expr {$fast_mean - [leaf_arrival $leaf fast]}]
-        if {$fast_advance - [dict get $fast_delay $master] < $fast_minimum} {
-            set master sg13g2_dlygate4sd1_1
-            if {$fast_advance - [dict get $fast_delay $master] < $fast_minimum} {
-                incr held
-                continue
+        set advance [dict get $advances [lindex $leaf 2]]
+        if {[dict get $advance slow] <= [dict get $::sram_advance_max slow]} continue
+        foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+            set fits 1
+            foreach corner {slow fast} {
+                if {[dict get $advance $corner] - [dict get $cell_delay $master $corner] < [dict get $::sram_advance_min $corner]} {
+                    set fits 0
+                }
+            }
+            if {$fits} {
+                insert_before [[lindex $leaf 0] findITerm A] $master sram_clk_delay$added
+                incr added
+                incr inserted
+                break
             }
         }
-        insert_before [[lindex $leaf 0] findITerm A] $master sram_clk_delay$added
-        incr added
-        incr inserted
     }
     if {!$inserted} break
     global_connect
     detailed_placement
 }
-utl::report "SRAM clock branch: $added delay cells in $round rounds, $held held for the fast-corner advance"
+utl::report "SRAM clock branch: $added delay cells in front of the leaves in $round rounds"
 estimate_parasitics -placement
+
+# every macro inside the window, or the run stops
+proc sram_advance_check {leaves} {
+    set outside {}
+    dict for {name advance} [leaf_advances $leaves] {
+        set line [format "%s slow %.3f fast %.3f" $name [expr {1e9 * [dict get $advance slow]}] [expr {1e9 * [dict get $advance fast]}]]
+        utl::report "SRAM clock advance: $line ns"
+        if {[dict get $advance slow] < [dict get $::sram_advance_min slow]
+            || [dict get $advance slow] > [dict get $::sram_advance_max slow]
+            || [dict get $advance fast] < [dict get $::sram_advance_min fast]} {
+            lappend outside $line
+        }
+    }
+    if {[llength $outside]} {
+        utl::error FLW 944 "SRAM clock advance outside its window (slow [format %.2f [expr {1e9 * [dict get $::sram_advance_min slow]}]] to [format %.2f [expr {1e9 * [dict get $::sram_advance_max slow]}]] ns, fast from [format %.2f [expr {1e9 * [dict get $::sram_advance_min fast]}]] ns): [join $outside {; }]"
+    }
+}
+sram_advance_check $leaves
