@@ -150,3 +150,100 @@ Second review
        a label that it sees in that pair (spec, Labeling).
      - ``model/check_labeling.py`` (label count of the diamond in both
        revisions); bench run ``cases`` (diamonds)
+
+Clock plan for release 1.1
+--------------------------
+
+The clock plan for release 1.1 (specification) was read against the
+requirements and the release 1.1 targets in two passes. The first pass found
+cases 1 to 3, which were fixed in the plan before it was written down. The
+second pass read only the requirements, the written plan and the kit's
+Liberty files, after the trial tree stage r45 had been run in a scratch
+folder but before any recorded run, and found cases 4 to 7. Their fixes are
+planned for the next version of the trunk and branch scripts; r45 ran the
+version before them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A 1.0 ns advance under a 1.2 ns fast register latency leaves the
+       SRAM branch about 0.7 ns from the port at fast, less than a route
+       from the south port to the north row and its buffers takes.
+     - medium
+     - The fast target is 1.4 ns, and the advance is derived at both
+       corners (specification, Clock plan for release 1.1).
+     - clock report at both corners (``scripts/clock_cost.tcl``); r45 after
+       the tree: 1.308 ns at fast
+   * - 2
+     - An advance derived from the address-pin hold (0.85 ns at slow)
+       misses the data-pin hold (1.01 ns) by about 0.12 ns at slow.
+     - high
+     - The advance is derived from ``A_DIN``'s hold with the derates and
+       the register spread: 1.15 to 1.45 ns at slow, at least 0.50 ns at
+       fast, enforced by FLW-0944.
+     - sign-off's hold on the SRAM inputs of the flow's own routed layout
+       before the timing ECO (not run yet: no routed 1.1 layout)
+   * - 3
+     - The 1.1 tree reaches the registers about 1.6 ns earlier at slow and
+       0.6 ns earlier at fast than 1.0's, so a chip whose tree is balanced
+       on 1.0's views misses hold at the block's outputs by about 0.48 ns at
+       fast.
+     - high
+     - The integration notes and the README state that the chip rebalances
+       its tree for 1.1, with the change of insertion at each corner.
+     - comparison of every port arc of the 1.1 Liberty views with 1.0's in
+       the hand-off record (not run yet)
+   * - 4
+     - Mean latency at slow: the trunk's repeaters see 0.1 ns transitions,
+       not 0.02 ns, so a 600 um span takes about 0.20 ns and the trunk to
+       the hub 0.72 ns; one ``buf_8`` drives a north row of at least
+       2,141 um (186 to 332 fF, 0.29 ns at the far leaf), so the SRAM branch
+       takes 0.68 to 0.84 ns below the hub. With the SRAMs governing the
+       mean is 2.55 to 2.71 ns against 2.5 ns.
+     - high
+     - SRAM routes taken off the junction instead of the hubs; each row
+       driven so that no leaf is more than 400 um from its driver (a
+       ``buf_16`` or two half-row drivers); the latest macro's clock
+       budgeted at 1.30 ns or less from the port at slow; the sums redone
+       from Liberty at realistic transitions.
+     - clock report of each run at both corners; r45 after the tree: 3.060 ns
+       at slow (missed)
+   * - 5
+     - The fast bound sets the trim: delay cells keep 0.40 to 0.43 of their
+       slow delay at fast, a ``buf_16`` stage 0.52, so a macro trimmed to
+       1.15 ns at slow has about 0.46 ns at fast, under 0.50 ns.
+     - medium
+     - Trim derived at both corners and about 1.25 ns at slow carried in
+       the latency budget; register-side delay made from buffers rather
+       than delay cells.
+     - r45: trimmed macros at 1.31 to 1.43 ns at slow and 0.55 to 0.61 ns
+       at fast, the fast bound governing
+   * - 6
+     - The window is checked against the mean register latency. A register
+       that drives a data pin and sits 0.12 ns (balancing residue) and
+       0.16 ns (spread inside its group) below the mean needs 1.24 ns of
+       advance, and misses hold by about 0.09 ns at 1.15 ns while the
+       window check passes.
+     - medium
+     - Each macro trimmed against the earliest clock arrival among the
+       registers in the fan-in of its data, mask and address pins, at both
+       corners; the mean-based window kept as a sanity check.
+     - sign-off's hold on every macro input pin at slow and fast on the
+       flow's own routed layout before the timing ECO (not run yet)
+   * - 7
+     - The window keeps about 10 ps: the fastest scan-flop output at slow is
+       ``Q_N`` at 0.253 ns (1.139 ns needed), and at fast the 1P macro's
+       data-pin hold at 0.03 ns transitions is 0.395 ns (0.491 ns needed),
+       with nothing for the change from the tree to routing (1.0 moved by
+       more than 0.1 ns).
+     - low
+     - An allowance for the change from the tree to routing in the window,
+       carried into the latency budget of case 4.
+     - as case 6

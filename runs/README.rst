@@ -457,3 +457,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r44_clock_baseline.rst``
+   * - r45
+     - ``f62d733``
+     - first trial of the 1.1 clock tree, tree stage only on 1.0's placement: ``clk`` mean 3.060 ns slow (target 2.5), 1.308 ns fast, spread 0.367 ns, SRAM advance 1.31 to 1.43 ns slow and 0.55 to 0.61 ns fast (fast bound governs, SRAM side governs the mean), 16 stages, 1,026 ``buf_4`` leaves, clock power 11.24 mW at typ (1.0: 22.19 at the same stage); two earlier tries stopped by FLW-0944 and by a balancing overshoot (51 cells), both fixed; nothing routed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r45_clock_trial.rst``
