@@ -159,9 +159,10 @@ requirements and the release 1.1 targets in two passes. The first pass found
 cases 1 to 3, which were fixed in the plan before it was written down. The
 second pass read only the requirements, the written plan and the kit's
 Liberty files, after the trial tree stage r45 had been run in a scratch
-folder but before any recorded run, and found cases 4 to 7. Their fixes are
-planned for the next version of the trunk and branch scripts; r45 ran the
-version before them.
+folder but before any recorded run, and found cases 4 to 7. The junction
+feed, the row drivers and the buffers as register-side delay of cases 4 and
+5 are in the scripts since r46; the per-macro trim of case 6 and the
+routing allowance of case 7 are not yet.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +214,8 @@ version before them.
        ``buf_16`` or two half-row drivers); the latest macro's clock
        budgeted at 1.30 ns or less from the port at slow; the sums redone
        from Liberty at realistic transitions.
-     - clock report of each run at both corners; r45 after the tree: 3.060 ns
-       at slow (missed)
+     - clock report of each run at both corners; after the tree 3.060 ns at
+       slow in r45 and 2.870 ns in r46 (missed)
    * - 5
      - The fast bound sets the trim: delay cells keep 0.40 to 0.43 of their
        slow delay at fast, a ``buf_16`` stage 0.52, so a macro trimmed to
@@ -223,8 +224,8 @@ version before them.
      - Trim derived at both corners and about 1.25 ns at slow carried in
        the latency budget; register-side delay made from buffers rather
        than delay cells.
-     - r45: trimmed macros at 1.31 to 1.43 ns at slow and 0.55 to 0.61 ns
-       at fast, the fast bound governing
+     - r45 and r46: trimmed macros at 1.29 to 1.43 ns at slow and 0.55 to
+       0.61 ns at fast, the fast bound governing
    * - 6
      - The window is checked against the mean register latency. A register
        that drives a data pin and sits 0.12 ns (balancing residue) and

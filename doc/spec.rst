@@ -521,9 +521,8 @@ north to south, it climbs the east column to a junction at the height
 between the channels (about 739 um). The junction drives one hub for each
 region: channel A's hub and channel B's hub stand in the east column at the
 middle height of their channels, about 370 um above and below the junction,
-and the east column's hub stands at the junction. Each hub drives a
-register buffer, and each register buffer drives one route for every group
-root in its region. The group roots are the five clock gates, each moved to
+and the east column's hub stands at the junction. Each hub drives one
+route for every group root in its region. The group roots are the five clock gates, each moved to
 the centre of its own registers (outside the macro halos), and one tap
 buffer for each region's ungated registers. Every route has exactly two
 repeaters, evenly spaced, up or down the east column and then along the
@@ -549,12 +548,15 @@ hub) and the groups' own tree depths to balance. Delay cells in front of a
 group root take up that remainder. The plan allows at most 0.5 ns of it at
 slow for any group.
 
-The SRAM rows hang on the hubs of the channels that their pins face, ahead
-of the register buffers: a route from the hub to the middle of the row's pin
-edge, repeated at the same spacing, one ``buf_8`` there and one ``buf_4``
-beside each macro's clock pins (``flow/sram_clock_branch.tcl``). The common
-clock path of a register and a macro then runs up to the hub, and the delay
-that makes the advance sits on the register side alone.
+The SRAM rows hang on the junction, ahead of the hubs: a route from the
+junction to the middle of the row's pin edge, repeated at the same spacing,
+one ``buf_16`` there for a row of up to 2,141 um and one ``buf_4`` beside
+each macro's clock pins (``flow/sram_clock_branch.tcl``). The common clock
+path of a register and a macro then runs up to the junction, and the delay
+that makes the advance sits on the register side alone, as buffers in front
+of the hubs. Buffers keep about half of their slow delay at fast and delay
+cells only 0.40 to 0.43, so buffers move the fast advance further for the
+same slow latency.
 
 The advance is derived from the data pins, whose hold is the largest: the
 Liberty tables of ``A_DIN`` give 1.01 ns at slow and 0.38 ns at fast with
@@ -576,20 +578,27 @@ than they need. The branch script puts delay cells (``dlygate4sd3``,
 ``dlygate4sd1`` and ``buf_2``, about 0.62, 0.25 and 0.12 ns at slow) in
 front of each leaf until its macro lies in the window at both corners, and
 the flow stops with an error (FLW-0944) when a macro cannot be brought into
-it.
+it. Because delay cells lose more than buffers from slow to fast, a macro
+trimmed to 1.15 ns at slow has only about 0.46 ns at fast, so the fast bound
+is the one that binds and about 1.25 ns at slow is carried in the budget
+(design review, case 5).
 
-The mean register latency is then the trunk delay to the hub plus the
-larger of the register depth below the hub and the SRAM depth below the hub
-plus the advance. The trunk (root, one repeater, junction and hub) takes
-about 0.6 ns at slow and 0.27 ns at fast. The SRAM depth (one or two
-repeaters, the row and leaf buffers) is about 0.5 ns at slow, so the SRAM
-side asks for 1.65 ns below the hub at slow and 0.75 ns at fast. If the
-register side is shallower, the branch script delays every region's
-register buffer until the latest macro has its advance, and the SRAMs govern.
-The register depth below the hub is the register buffer, two repeaters, the
-group root and the builder's tree, about 1.5 ns at slow if the tree is
-five levels. Which side governs is read from the tree-stage report of each
-run (``flow/post_cts.tcl``).
+The mean register latency is then the trunk delay to the junction plus the
+larger of the register depth below the junction and the SRAM depth below
+the junction plus the advance. With the repeaters' real input transitions
+(about 0.1 ns) a 600 um span takes about 0.20 ns at slow, so the root, the
+repeater and the junction take about 0.55 ns at slow and 0.28 ns at fast.
+The SRAM depth (one or two repeaters, the row and leaf buffers) is about
+0.6 ns at slow, so the SRAM side asks for about 1.85 ns below the junction
+at slow with 1.25 ns of advance. The register side is the hub, two
+repeaters, the group root and the builder's tree; in the first trial the
+latest group was 2.4 ns from the port before balancing (run r45). The
+registers therefore govern when their tree is shallow enough, and
+otherwise the branch script delays every hub until the latest macro has its
+advance, and the SRAMs govern. Which side governs is read from the
+tree-stage report of each run (``flow/post_cts.tcl``), and the mean meets
+2.5 ns at slow only if both sides stay under about 1.95 ns below the
+junction.
 
 The release 1.0 tree moved about 1.6 ns earlier at slow and 0.6 ns at fast
 under this plan, so a chip balanced on 1.0's views misses hold at the

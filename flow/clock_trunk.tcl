@@ -5,13 +5,13 @@
 # along each channel. A root buffer by the port drives a junction in the
 # east column at the height between the channels. The junction drives one
 # hub for each region (channel A, channel B, the east column), the channel
-# hubs equally far from it, and every hub drives a register buffer whose
-# branches, all with the same number of repeaters, reach the group roots:
-# the five clock gates, moved to the centre of their registers, and one
-# buffer for each region's ungated registers. The tree builder works only
-# below the group roots (CTS_ARGS -clk_nets). The SRAM rows hang on the hubs
-# (flow/sram_clock_branch.tcl), ahead of the register buffers, so that the
-# delay which gives them their clock advance sits on the register side alone.
+# hubs equally far from it, and every hub drives routes, all with the same
+# number of repeaters, to the group roots: the five clock gates, moved to the
+# centre of their registers, and one buffer for each region's ungated
+# registers. The tree builder works only below the group roots (CTS_ARGS
+# -clk_nets). The SRAM rows hang on the junction
+# (flow/sram_clock_branch.tcl), ahead of the hubs, so that the delay which
+# gives them their clock advance sits on the register side alone.
 #
 # Repeaters are sg13g2_buf_16 at most trunk_spacing apart. At slow, one
 # drives 600 um of Metal5 (130 fF at 0.217 fF/um) and the next input
@@ -195,7 +195,8 @@ proc clock_trunk_build {} {
     set junction_net [trunk_net clk_junction_net]
     [$junction findITerm X] connect $junction_net
 
-    # hubs and register buffers
+    # hubs
+    set ::trunk_junction [list $junction_net $junction_xy]
     set ::trunk_hubs [dict create]
     foreach region {a b east} {
         set xy [dict get $::trunk_hub_points $region]
@@ -203,11 +204,7 @@ proc clock_trunk_build {} {
         [$hub findITerm A] connect $junction_net
         set hub_net [trunk_net clk_hub_${region}_net]
         [$hub findITerm X] connect $hub_net
-        set regs [trunk_cell sg13g2_buf_16 clk_regs_$region {*}$xy]
-        [$regs findITerm A] connect $hub_net
-        set regs_net [trunk_net clk_regs_${region}_net]
-        [$regs findITerm X] connect $regs_net
-        dict set ::trunk_hubs $region [list $hub_net $regs_net $xy]
+        dict set ::trunk_hubs $region [list $hub_net $xy]
     }
 
     # group roots, each the same number of repeaters from its register buffer
@@ -216,10 +213,10 @@ proc clock_trunk_build {} {
     set longest 0
     dict for {name group} $groups {
         lassign $group kind pins region xy
-        lassign [dict get $::trunk_hubs $region] hub_net regs_net hub_xy
+        lassign [dict get $::trunk_hubs $region] hub_net hub_xy
         set length [expr {abs([lindex $xy 0] - [lindex $hub_xy 0]) + abs([lindex $xy 1] - [lindex $hub_xy 1])}]
         set longest [expr {max($longest, $length)}]
-        set net [trunk_route $regs_net $hub_xy $xy $::trunk_route_stages clk_route_[regsub -all {\W} $name _]]
+        set net [trunk_route $hub_net $hub_xy $xy $::trunk_route_stages clk_route_[regsub -all {\W} $name _]]
         if {$kind eq "gate"} {
             $pins disconnect
             $pins connect $net
@@ -365,16 +362,16 @@ proc clock_trunk_balance {} {
     utl::report "Clock trunk: $added delay cells; group means at slow (ns): [join $lines {, }]"
 }
 
-# Delay in front of every region's register buffer, so that the register
-# clock moves late against the SRAM rows on the hubs
+# Delay in front of every region's hub, so that the register clock moves
+# late against the SRAM rows on the junction
 proc clock_trunk_delay_registers {master} {
     global trunk_register_delays
     if {![info exists trunk_register_delays]} {
         set trunk_register_delays 0
     }
     foreach region [dict keys $::trunk_hubs] {
-        set regs [[ord::get_db_block] findInst clk_regs_$region]
-        trunk_delay_before [$regs findITerm A] $master clk_regs_delay$trunk_register_delays
+        set hub [[ord::get_db_block] findInst clk_hub_$region]
+        trunk_delay_before [$hub findITerm A] $master clk_regs_delay$trunk_register_delays
         incr trunk_register_delays
     }
     global_connect

@@ -2,9 +2,8 @@
 
 # The SRAM clock pins, detached before the tree was built, get a branch of
 # their own from the trunk: one buffer in the middle of each macro row's pin
-# edge, fed from the hub of the channel that the pins face, and one leaf
-# buffer beside each macro's clock pins. The register side of every hub is
-# then delayed until the latest macro is a full advance ahead of the mean
+# edge, fed from the trunk's junction, and one leaf buffer beside each
+# macro's clock pins. The register side, every hub, is then delayed until the latest macro is a full advance ahead of the mean
 # register clock, and delay cells in front of the other leaves bring each
 # macro into the advance window of the specification (Clocking and resets,
 # SRAM clock advance), at slow and at fast.
@@ -85,13 +84,12 @@ foreach row_y [lsort -integer [dict keys $rows]] {
         set y [dict get $info y]
     }
     set row_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-    set region [expr {[um $y] >= $::trunk_split_y ? "a" : "b"}]
-    lassign [dict get $::trunk_hubs $region] hub_net regs_net hub_xy
+    lassign $::trunk_junction junction_net junction_xy
     set row_xy [list [um $row_x] [um $y]]
-    set length [expr {abs([lindex $row_xy 0] - [lindex $hub_xy 0]) + abs([lindex $row_xy 1] - [lindex $hub_xy 1])}]
+    set length [expr {abs([lindex $row_xy 0] - [lindex $junction_xy 0]) + abs([lindex $row_xy 1] - [lindex $junction_xy 1])}]
     set stages [expr {max(0, int(ceil($length / double([um $::trunk_spacing]))) - 1)}]
-    set net [trunk_route $hub_net $hub_xy $row_xy $stages sram_clk_route$row_index]
-    set row_buffer [add_cell sg13g2_buf_8 sram_clk_row$row_index $row_x $y]
+    set net [trunk_route $junction_net $junction_xy $row_xy $stages sram_clk_route$row_index]
+    set row_buffer [add_cell sg13g2_buf_16 sram_clk_row$row_index $row_x $y]
     set row_net [add_clock_net sram_clk_row${row_index}_net]
     [$row_buffer findITerm A] connect $net
     [$row_buffer findITerm X] connect $row_net
@@ -108,8 +106,8 @@ foreach row_y [lsort -integer [dict keys $rows]] {
         }
         lappend leaves [list $leaf [dict get $info pins] $inst_name]
     }
-    utl::report [format "SRAM clock branch: row %d from hub %s, %.1f um with %d repeaters" \
-        $row_index $region [expr {$length / double($dbu)}] $stages]
+    utl::report [format "SRAM clock branch: row %d, %.1f um from the junction with %d repeaters" \
+        $row_index [expr {$length / double($dbu)}] $stages]
     incr row_index
 }
 global_connect
@@ -154,7 +152,7 @@ proc leaf_advances {leaves} {
 # Each round puts one cell in front of every region's register buffer.
 set margin 0.05e-9
 set padded 0
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
     set advances [leaf_advances $leaves]
     set deficit [dict create]
@@ -163,11 +161,12 @@ for {set round 0} {$round < 12} {incr round} {
         dict set deficit $corner [expr {[dict get $::sram_advance_min $corner] + $margin - $least}]
     }
     if {[dict get $deficit slow] <= 0 && [dict get $deficit fast] <= 0} break
-    set master [expr {[dict get $deficit slow] > 0.45e-9 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-    clock_trunk_delay_registers $master
+    # Buffers keep about half their slow delay at fast, delay cells only 0.4,
+    # and the fast bound is the one that binds.
+    clock_trunk_delay_registers sg13g2_buf_8
     incr padded
 }
-utl::report "SRAM clock branch: $padded delay cells in front of each register buffer"
+utl::report "SRAM clock branch: $padded buffers in front of each hub"
 
 # delay trim, a cell a round in front of each leaf that is still early
 # At slow, dlygate4sd3 gives about 0.6 ns, dlygate4sd1 about 0.25 ns and a

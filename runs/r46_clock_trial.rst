@@ -1,0 +1,76 @@
+r46: second trial of the 1.1 clock tree, SRAM rows on the junction
+==================================================================
+
+Changed after r45 and the review of the plan (design review, cases 4 and
+5): the SRAM rows hang on the trunk's junction instead of the hubs, each
+row is driven by a ``sg13g2_buf_16``, the register buffers behind the hubs
+are gone (each hub drives its routes), and the register side is delayed by
+``sg13g2_buf_8`` in front of the hubs rather than by delay cells, because
+buffers keep more of their delay at fast, where the advance binds. Same
+scratch folder, placement and thread count as r45; ``do-cts`` in 290 s or
+so; nothing routed.
+
+.. code-block:: text
+
+   Clock trunk: group means at slow before balancing (ns): clk_tap_b 2.037, clk_tap_east 1.679,
+     u_cg_front.u_icg 2.304, u_cg_corr.u_icg 2.255, clk_tap_a 1.962, u_cg_label.u_icg 2.068,
+     u_cg_proj.u_icg 2.117, u_cg_resolve.u_icg 1.782
+   Clock trunk: 15 delay cells; group means at slow (ns): ... 2.372 to 2.434
+   SRAM clock branch: row 0, 1833.5 um from the junction with 3 repeaters
+   SRAM clock branch: row 1, 1337.5 um from the junction with 2 repeaters
+   SRAM clock branch: 4 buffers in front of each hub
+   SRAM clock branch: 10 delay cells in front of the leaves in 1 rounds
+   worst slack max 0.05
+   worst slack min 0.05
+
+``scripts/clock_cost.tcl``, flow estimate after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r44)
+     - r45
+     - r46
+     - 1.1 target
+   * - ``clk`` mean at slow / fast (ns)
+     - 4.231 / 1.878
+     - 3.060 / 1.308
+     - 2.870 / 1.247
+     - 2.5 / 1.4
+   * - ``clk`` spread at slow (ns)
+     - 0.292
+     - 0.367
+     - 0.306
+     - 0.548 (1.0 on sign-off's extraction)
+   * - SRAM advance at slow / fast (ns)
+     - 0.886 to 1.108 / 0.416 to 0.493
+     - 1.306 to 1.426 / 0.553 to 0.613
+     - 1.287 to 1.384 / 0.555 to 0.588
+     - 1.15 to 1.45 / 0.50 or more
+   * - stages to ``clk`` registers, mean / max
+     - 23.2 / 26
+     - 16.0 / 17
+     - 17.0 / 18
+     -
+   * - clock power at typ (mW)
+     - 22.190
+     - 11.241
+     - 11.392
+     - 19.7
+   * - total power at typ (mW)
+     - 61.413
+     - 50.264
+     - 50.409
+     - below 61.39
+
+The register groups now balance at 2.37 to 2.43 ns at slow, 0.1 ns under
+r45, but the SRAM side still governs: the rows stand 1,338 to 1,834 um of
+route from the junction, and to give the latest macro 0.55 ns at fast
+(0.50 ns and the branch's 0.05 ns margin) every hub took four more
+``buf_8``, about 0.45 ns at slow. The mean at slow is 0.37 ns over target;
+fast, power and spread are within theirs at this stage. What remains is
+the SRAM branch's depth from the port (about 1.2 to 1.4 ns at slow to the
+latest macro) against an advance that the fast bound holds near 1.3 ns at
+slow. The review's further cases (a trim against each macro's own
+launching registers, an allowance for routing) are not yet in the scripts.
