@@ -215,7 +215,7 @@ routing allowance of case 7 are not yet.
        budgeted at 1.30 ns or less from the port at slow; the sums redone
        from Liberty at realistic transitions.
      - clock report of each run at both corners; after the tree 3.060 ns at
-       slow in r45 and 2.870 ns in r46 (missed)
+       slow in r45, 2.870 ns and 2.806 ns in r46 (missed)
    * - 5
      - The fast bound sets the trim: delay cells keep 0.40 to 0.43 of their
        slow delay at fast, a ``buf_16`` stage 0.52, so a macro trimmed to

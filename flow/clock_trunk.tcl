@@ -9,9 +9,9 @@
 # number of repeaters, to the group roots: the five clock gates, moved to the
 # centre of their registers, and one buffer for each region's ungated
 # registers. The tree builder works only below the group roots (CTS_ARGS
-# -clk_nets). The SRAM rows hang on the junction
-# (flow/sram_clock_branch.tcl), ahead of the hubs, so that the delay which
-# gives them their clock advance sits on the register side alone.
+# -clk_nets). The SRAM rows hang on the root (the two southern rows) and on
+# the junction (flow/sram_clock_branch.tcl), ahead of the hubs, so that the
+# delay which gives them their clock advance sits on the register side alone.
 #
 # Repeaters are sg13g2_buf_16 at most trunk_spacing apart. At slow, one
 # drives 600 um of Metal5 (130 fF at 0.217 fF/um) and the next input
@@ -187,6 +187,7 @@ proc clock_trunk_build {} {
     set root [trunk_cell sg13g2_buf_16 clk_trunk_root {*}$root_xy]
     set trunk [trunk_net clk_trunk]
     [$root findITerm X] connect $trunk
+    set ::trunk_root [list $trunk $root_xy]
     set junction_xy [dict get $::trunk_hub_points east]
     set length [expr {abs([lindex $junction_xy 0] - [lindex $root_xy 0]) + abs([lindex $junction_xy 1] - [lindex $root_xy 1])}]
     set net [trunk_route $trunk $root_xy $junction_xy [expr {int(ceil($length / double($spacing))) - 1}] clk_trunk]

@@ -2,7 +2,7 @@
 
 # The SRAM clock pins, detached before the tree was built, get a branch of
 # their own from the trunk: one buffer in the middle of each macro row's pin
-# edge, fed from the trunk's junction, and one leaf buffer beside each
+# edge, fed from the trunk's root or junction, and one leaf buffer beside each
 # macro's clock pins. The register side, every hub, is then delayed until the latest macro is a full advance ahead of the mean
 # register clock, and delay cells in front of the other leaves bring each
 # macro into the advance window of the specification (Clocking and resets,
@@ -84,11 +84,19 @@ foreach row_y [lsort -integer [dict keys $rows]] {
         set y [dict get $info y]
     }
     set row_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-    lassign $::trunk_junction junction_net junction_xy
+    # Channel B's rows are nearer the port than the junction is, so they
+    # start at the root.
+    if {[um $y] < $::trunk_split_y} {
+        lassign $::trunk_root feed_net feed_xy
+        set feed root
+    } else {
+        lassign $::trunk_junction feed_net feed_xy
+        set feed junction
+    }
     set row_xy [list [um $row_x] [um $y]]
-    set length [expr {abs([lindex $row_xy 0] - [lindex $junction_xy 0]) + abs([lindex $row_xy 1] - [lindex $junction_xy 1])}]
+    set length [expr {abs([lindex $row_xy 0] - [lindex $feed_xy 0]) + abs([lindex $row_xy 1] - [lindex $feed_xy 1])}]
     set stages [expr {max(0, int(ceil($length / double([um $::trunk_spacing]))) - 1)}]
-    set net [trunk_route $junction_net $junction_xy $row_xy $stages sram_clk_route$row_index]
+    set net [trunk_route $feed_net $feed_xy $row_xy $stages sram_clk_route$row_index]
     set row_buffer [add_cell sg13g2_buf_16 sram_clk_row$row_index $row_x $y]
     set row_net [add_clock_net sram_clk_row${row_index}_net]
     [$row_buffer findITerm A] connect $net
@@ -106,8 +114,8 @@ foreach row_y [lsort -integer [dict keys $rows]] {
         }
         lappend leaves [list $leaf [dict get $info pins] $inst_name]
     }
-    utl::report [format "SRAM clock branch: row %d, %.1f um from the junction with %d repeaters" \
-        $row_index [expr {$length / double($dbu)}] $stages]
+    utl::report [format "SRAM clock branch: row %d, %.1f um from the %s with %d repeaters" \
+        $row_index [expr {$length / double($dbu)}] $feed $stages]
     incr row_index
 }
 global_connect

@@ -74,3 +74,28 @@ the SRAM branch's depth from the port (about 1.2 to 1.4 ns at slow to the
 latest macro) against an advance that the fast bound holds near 1.3 ns at
 slow. The review's further cases (a trim against each macro's own
 launching registers, an allowance for routing) are not yet in the scripts.
+
+Third trial (r47)
+-----------------
+
+Channel B's two rows are nearer the port than the junction, so they now
+start at the trunk's root (1,600 and 1,559 um of route with two repeaters,
+against 1,834 and 1,338 um from the junction); channel A's rows stay on the
+junction. Same folder and placement, ``do-cts`` at seven threads on cores
+0 to 3 and 12 to 14 (the other cores ran CI), so not thread-for-thread
+comparable with r45 and r46.
+
+.. code-block:: text
+
+   SRAM clock branch: 3 buffers in front of each hub
+   SRAM clock branch: 12 delay cells in front of the leaves in 2 rounds
+   registers clk   slow   6368 pins  min  2.697  mean  2.806  max  3.013 ns
+   registers clk   fast   6368 pins  min  1.175  mean  1.226  max  1.360 ns
+   sram advance slow  min  1.354  max  1.435 ns over 25 pins
+   sram advance fast  min  0.558  max  0.614 ns over 25 pins
+
+``scripts/clock_cost.tcl``: spread 0.317 ns at slow, 16.0 stages on average
+(17 at most), 1,346 clock buffers and 20 delay cells (26,574 um2 with the
+gates), clock power 11.345 mW and total 50.362 mW at typ. The hubs took one
+buffer fewer, and the mean at slow is 2.806 ns, still 0.31 ns over target
+at this stage; channel A's rows now govern.
