@@ -548,11 +548,13 @@ hub) and the groups' own tree depths to balance. Delay cells in front of a
 group root take up that remainder. The plan allows at most 0.5 ns of it at
 slow for any group.
 
-The SRAM rows hang on the junction, ahead of the hubs: a route from the
-junction to the middle of the row's pin edge, repeated at the same spacing,
+The SRAM rows hang ahead of the hubs, the two rows of channel B on the
+trunk's root and the two of channel A on the junction, whichever is nearer:
+a route from there to the middle of the row's pin edge, repeated at the same spacing,
 one ``buf_16`` there for a row of up to 2,141 um and one ``buf_4`` beside
 each macro's clock pins (``flow/sram_clock_branch.tcl``). The common clock
-path of a register and a macro then runs up to the junction, and the delay
+path of a register and a macro then runs up to the root or the junction,
+and the delay
 that makes the advance sits on the register side alone, as buffers in front
 of the hubs. Buffers keep about half of their slow delay at fast and delay
 cells only 0.40 to 0.43, so buffers move the fast advance further for the
