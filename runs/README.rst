@@ -477,3 +477,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r46_clock_trial.rst``
+   * - r48
+     - ``f62d733``
+     - CI from a clean clone (``.ci/run`` under ``env -i``, HOME empty, cores 4-11, the first with the content-decided stages of r42: synth, floorplan and place each "redo" for missing results): exit 0 in 1,239 s; function 4 passed, early 3 passed, check_floorplan all items passed (utilization 56.19%). Later commits of the session change only the clock scripts (tree stage, not in CI) and documents
+     -
+     -
+     -
+     -
+     -
+     -
+     -
