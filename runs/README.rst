@@ -469,7 +469,7 @@ noted; WNS and TNS in ns.
      - ``r45_clock_trial.rst``
    * - r46
      - ``e7e3132`` and the clock scripts of the next commit
-     - second and third trials of the 1.1 clock tree (SRAM rows on the junction, then channel B's rows on the root, ``buf_16`` row drivers, no register buffers, ``buf_8`` as register-side delay), tree stage only: ``clk`` mean 2.870 then 2.806 ns slow (target 2.5), 1.247 then 1.226 ns fast, spread 0.306 and 0.317 ns, SRAM side still governs (four, then three ``buf_8`` a hub), clock power 11.39 and 11.35 mW at typ; nothing routed
+     - second and third trials of the 1.1 clock tree (SRAM rows on the junction, then channel B's rows on the root, ``buf_16`` row drivers, no register buffers, ``buf_8`` as register-side delay), tree stage only: ``clk`` mean 2.870 then 2.806 ns slow (target 2.5), 1.247 then 1.226 ns fast, spread 0.306 and 0.317 ns, SRAM side still governs (four, then three ``buf_8`` a hub), clock power 11.39 and 11.35 mW at typ; third trial at global route: no overflow, setup -0.14 ns, hold +0.05 ns (1.0's same stage -0.13, +0.04), SRAM-input hold +0.80 ns slow and +0.33 ns fast on the estimate, ``clk`` 2.909 ns slow; not detail-routed
      -
      -
      -

@@ -99,3 +99,45 @@ comparable with r45 and r46.
 gates), clock power 11.345 mW and total 50.362 mW at typ. The hubs took one
 buffer fewer, and the mean at slow is 2.806 ns, still 0.31 ns over target
 at this stage; channel A's rows now govern.
+
+Third trial at global route
+---------------------------
+
+The third trial's tree went on through ORFS's ``do-grt`` (the route
+stage's global route and repair, ``flow/post_grt.tcl``), eight threads on
+cores 0 to 7, 7 min 11 s. Against release 1.0's same stage (r29's
+``5_1_grt.log``):
+
+.. code-block:: text
+
+   Metal2 55.39%, Metal3 53.16%, Metal4 12.86%, Metal5 19.24%; Total Overflow 0
+   repair_timing: 945 endpoints with setup violations, WNS -1.180 ns at the start (r29: 918, -1.100 ns)
+   worst slack max -0.14      (r29: -0.13)
+   worst slack min 0.05       (r29: 0.04)
+   tns max -0.80              (r29: -0.82)
+
+So the new tree leaves setup and hold at global route where 1.0's was,
+with no overflow. On the global-route estimate ``scripts/clock_cost.tcl``
+gives a ``clk`` mean of 2.909 ns at slow and 1.292 ns at fast, a spread of
+0.361 ns, SRAM advance 1.400 to 1.486 ns at slow (three macros over the
+window's 1.45 ns after the routes moved them) and 0.578 to 0.648 ns at
+fast, and 11.916 mW of clock power at typ (51.181 mW in all).
+
+Hold at the SRAM inputs on the same estimate (``flow/probe/sram_input_hold.tcl``,
+3,107 input pins, every launching register as it is):
+
+.. code-block:: text
+
+   slow  u_rp.u_macro/A_DIN[18]   required 2.53  actual 3.33  slack 0.80 (MET)
+   fast  u_pl.u_macro/B_DIN[10]   required 1.13  actual 1.46  slack 0.33 (MET)
+
+Release 1.0's worst SRAM data input read +0.16 ns at slow on its estimate
+at this stage and -0.117 ns at sign-off after routing (r39). Here the
+nearest is 0.80 ns at slow and 0.33 ns at fast, so the mean-based window
+asks for more advance than the real launching registers need, by roughly
+0.3 ns at fast. A trim against each macro's own launching registers
+(design review, case 6), with an allowance for the change after routing
+(case 7), is therefore the next step toward the 2.5 ns target, because
+every 0.1 ns of advance given back at fast is about 0.2 ns of register
+latency at slow. Not run: detailed routing and sign-off's extraction of
+this tree.
