@@ -2,15 +2,14 @@
 
 # The SRAM clock pins, detached before the tree was built, get a branch of
 # their own from the trunk: one buffer in the middle of each macro row's pin
-# edge, fed from the trunk's root or junction, and one leaf buffer beside each
-# macro's clock pins. The register side, every hub, is then delayed until the latest macro is a full advance ahead of the mean
-# register clock, and delay cells in front of the other leaves bring each
-# macro into the advance window of the specification (Clocking and resets,
-# SRAM clock advance), at slow and at fast.
+# edge, fed from the trunk's root or junction, and one leaf buffer beside
+# each macro's clock pins. Every hub is then delayed until the latest macro
+# is a full advance ahead of the mean register clock, and delay cells in
+# front of the other leaves bring each macro into the advance window of the
+# specification (Clock plan for release 1.1), at slow and at fast.
 source $::env(PELOTAS_FLOW_DIR)/clock_report.tcl
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(PELOTAS_MACRO_HALO)
 set ::sram_advance_min [dict create slow 1.15e-9 fast 0.50e-9]
@@ -73,7 +72,7 @@ foreach entry $::sram_clock_pins {
     dict set rows $key $inst_name y $leaf_y
 }
 
-# row and leaf buffers, each row from the hub of the channel its pins face
+# row and leaf buffers
 set leaves {}
 set row_index 0
 foreach row_y [lsort -integer [dict keys $rows]] {
