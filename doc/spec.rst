@@ -505,6 +505,10 @@ crossed the die several times (r10, -0.36 ns of recovery). ``hresetn`` has
 Clock plan for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The two sections above describe release 1.0's tree (tag ``v1.0``). The
+flow scripts of later commits build the tree of this plan, which is not yet
+signed off.
+
 Release 1.0 reaches the ``clk`` registers about 4.1 ns after the port at slow
 (23 stages on average, 26 at most) and spends 21.9 mW of its 61.4 mW in the
 clock network at typ (run r44). Three things make it deep: the tree builder
