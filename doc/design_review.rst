@@ -195,7 +195,8 @@ routing allowance of case 7 are not yet.
      - The 1.1 tree reaches the registers about 1.6 ns earlier at slow and
        0.6 ns earlier at fast than 1.0's, so a chip whose tree is balanced
        on 1.0's views misses hold at the block's outputs by about 0.48 ns at
-       fast.
+       fast (worked from the targets when the plan was read; no run has
+       measured it yet).
      - high
      - The integration notes and the README state that the chip rebalances
        its tree for 1.1, with the change of insertion at each corner.

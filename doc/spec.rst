@@ -571,14 +571,18 @@ Liberty tables of ``A_DIN`` give 1.01 ns at slow and 0.38 ns at fast with
 from clock to output, and hold has 0.05 ns of uncertainty. The 5% derate
 makes the launching register's clock early and the macro's late on the part
 of the path that they do not share. With A the advance of the macro against
-that register and U the register's latency beyond the hub, hold is met when
-1.05 A >= h + 0.05 - 0.95 t + 0.10 U. At slow (U about 2.0 ns) that is
-0.96 ns, and at fast (U about 0.9 ns) 0.39 ns. The register that drives a
-macro pin can be the earliest of all, so the spread below the mean is added
-(0.16 ns at slow and 0.09 ns at fast in 1.0): 1.12 and 0.48 ns against the
+that register and U the register's latency beyond the point that its clock
+shares with the macro's (the trunk's root or junction), hold is met when
+1.05 A >= h + 0.05 - 0.95 t + 0.10 U. With U taken as the whole 2.5 ns and
+1.1 ns of the targets, less the root (about 0.15 and 0.07 ns), that is
+0.99 ns at slow and 0.41 ns at fast. The register that drives a macro pin
+can be the earliest of all, so the spread below the mean is added (0.16 ns
+at slow and 0.09 ns at fast in 1.0, run r44): 1.15 and 0.50 ns against the
 mean register latency. The window is therefore 1.15 to 1.45 ns at slow and
-at least 0.50 ns at fast. It is one-sided: the read path has about 2.2 ns to
-spare at 1.15 ns and gains with a larger advance, and writes have about
+at least 0.50 ns at fast. It is one-sided: the read path has about 1.9 ns to
+spare at 1.15 ns (the macros' clock-to-output reaches 6.56 to 6.73 ns at
+slow in the 512x32 macro's Liberty table, times 1.05) and gains with a
+larger advance, and writes have about
 7 ns. The upper bound only keeps the registers from being delayed further
 than they need. The branch script puts delay cells (``dlygate4sd3``,
 ``dlygate4sd1`` and ``buf_2``, about 0.62, 0.25 and 0.12 ns at slow) in
@@ -606,10 +610,12 @@ tree-stage report of each run (``flow/post_cts.tcl``), and the mean meets
 2.5 ns at slow only if both sides stay under about 1.95 ns below the
 junction.
 
-The release 1.0 tree moved about 1.6 ns earlier at slow and 0.6 ns at fast
-under this plan, so a chip balanced on 1.0's views misses hold at the
-block's outputs (about 0.48 ns at fast); the chip rebalances its own tree on
-the 1.1 views (see the integration notes).
+At its targets the plan reaches the registers at least 1.6 ns earlier at
+slow and 0.4 ns earlier at fast than 1.0 did (4.097 and 1.806 ns, r44), so a
+chip whose tree is balanced on 1.0's views would miss hold at the block's
+outputs (design review, case 3). The chip must rebalance its tree on the
+1.1 views; the integration notes will give the change at each corner from
+the signed-off 1.1 layout.
 
 Scan chains
 ~~~~~~~~~~~

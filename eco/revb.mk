@@ -43,15 +43,15 @@ REVB_ECO_INPUTS = flow/eco_revb.tcl $(FLOW_CONFIG) scripts/eco_patch.py flow/fas
 REVB_SYNTH_OUT  = $(REVB_RESULTS)/1_2_yosys.v $(REVB_RESULTS)/1_synth.odb
 REVB_ECO_OUT    = $(REVB_ODB) $(REVB_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.gds
 
-# the + runs them under make -n too: they only hash
+# The synthesis stamp has its own rule, because its list of inputs exists
+# only once eco/apply.sh has written the copy. The + runs it under make -n
+# too: it only hashes.
 $(REVB_STAMPS)/revb_synth.sha: revb FORCE
 	+@mkdir -p $(@D); new=$@.$$$$.new; test -n "$(REVB_RTL)" || { echo "no RTL listed in $(REVB)/design.json"; exit 1; }; \
 	sha256sum $(REVB_SYNTH_INPUTS) > $$new || { rm -f $$new; exit 1; }; \
 	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
-$(REVB_STAMPS)/revb_eco.sha: FORCE
-	+@mkdir -p $(@D); new=$@.$$$$.new; sha256sum $(REVB_ECO_INPUTS) > $$new || { rm -f $$new; exit 1; }; \
-	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+$(eval $(call flow_stamp_rule,$(REVB_STAMPS)/revb_eco.sha,$(REVB_ECO_INPUTS)))
 
 # synthesis of the patched copy with the base settings
 revb-synth: revb $(REVB_STAMPS)/revb_synth.sha

@@ -300,6 +300,7 @@ proc trunk_group_means {corner} {
     return $means
 }
 
+# Put a cell in front of a pin, on the pin's net
 proc trunk_delay_before {iterm master name} {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y

@@ -33,21 +33,6 @@ proc add_clock_net {name} {
     return $net
 }
 
-# Put a cell in front of a pin, on the pin's net
-proc insert_before {iterm master name} {
-    set inst [$iterm getInst]
-    set old_net [$iterm getNet]
-    set location [$inst getLocation]
-    set cell [add_cell $master $name [expr {[lindex $location 0] / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
-        [expr {[lindex $location 1] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
-    set new_net [add_clock_net ${name}_net]
-    [$cell findITerm A] connect $old_net
-    [$cell findITerm X] connect $new_net
-    $iterm disconnect
-    $iterm connect $new_net
-    return $cell
-}
-
 # macros by row, with their clock pins
 set rows [dict create]
 foreach entry $::sram_clock_pins {
@@ -200,7 +185,7 @@ for {set round 0} {$round < 12} {incr round} {
                 }
             }
             if {$fits} {
-                insert_before [[lindex $leaf 0] findITerm A] $master sram_clk_delay$added
+                trunk_delay_before [[lindex $leaf 0] findITerm A] $master sram_clk_delay$added
                 incr added
                 incr inserted
                 break

@@ -36,8 +36,9 @@ On a scratch copy of the build (cores 11 to 14):
    * - dates of inputs, base database and revision-B netlist touched
      - both current, nothing redone
    * - comment line added to ``flow/eco_revb.tcl``
-     - ECO redone alone (3 cells added, 6 removed, 12 min); netlist untouched;
-       the new ``revb/6_final.odb`` byte-identical to the old
+     - ECO redone alone (3 cells added, 6 removed); netlist untouched;
+       the new ``revb/6_final.odb`` byte-identical to the old by a
+       comparison whose output was not kept
    * - every file of the build and the checkout given a new date, then
        ``make final`` and ``make eco`` side by side
      - every stage current; GDS and database dates and hashes unchanged
@@ -45,6 +46,18 @@ On a scratch copy of the build (cores 11 to 14):
      - unchanged
    * - comment added to ``flow/pdn.tcl``, dry run
      - ``floorplan: would redo``
+
+The revision-B ECO's own lines in case 3 (scratch copy,
+``build/revb_flow/logs/.../6_0_eco_revb.log``):
+
+.. code-block:: text
+
+   ECO: 3 cells added, 6 removed, 6 nets dropped
+   ECO: 17 nets to route again
+
+The other cases rest on the make output that decided them ("current,
+nothing to do", "would redo") and on ``tests/no_rewrite/snapshot.sh``
+before and after, which was read from the scratch runs and is not kept.
 
 ``tests/no_rewrite/snapshot.sh`` prints date, hash and path of each signed-off
 GDS and database for such comparisons. Not run: whole ``signoff-base`` and

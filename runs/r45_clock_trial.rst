@@ -25,6 +25,24 @@ Two earlier tries of the same stage stopped or were stopped:
   The same rule is missing from release 1.0's script, whose 57 trunk delay
   cells (r29's tree log) may carry the same overshoot; that was not traced.
 
+The tools' own lines of the two tries (the first try's balance had the same
+overshoot, its pre-balance means were not printed yet):
+
+.. code-block:: text
+
+   first try
+   Clock trunk: 51 delay cells; group means at slow (ns): clk_tap_b 3.430, clk_tap_east 3.461,
+     u_cg_front.u_icg 3.614, u_cg_corr.u_icg 3.600, clk_tap_a 3.536, u_cg_label.u_icg 3.578,
+     u_cg_proj.u_icg 3.612, u_cg_resolve.u_icg 3.498
+   [ERROR FLW-0944] SRAM clock advance outside its window (slow 1.15 to 1.45 ns, fast from 0.50 ns):
+     u_ld_def.u_macro slow 1.473 fast 0.605; u_ld_ref.u_macro slow 1.458 fast 0.592;
+     u_rp.u_macro slow 1.461 fast 0.593; u_ds1.u_macro slow 1.499 fast 0.613;
+     u_eq2.u_macro slow 1.504 fast 0.622; u_eq3.u_macro slow 1.460 fast 0.601
+   second try (stopped after the tree)
+   Clock trunk: group means at slow before balancing (ns): clk_tap_b 2.134, clk_tap_east 1.776,
+     u_cg_front.u_icg 2.401, ... u_cg_resolve.u_icg 1.879
+   Clock trunk: 51 delay cells; group means at slow (ns): ... 3.430 to 3.614
+
 Third try:
 
 .. code-block:: text
@@ -98,5 +116,7 @@ latest register group reached 2.4 ns from the port before balancing, where
 the plan counted 0.6 ns to the hub and 1.5 ns below it.
 
 Not done: routing, the hold check on the SRAM inputs after routing, and any
-run on sign-off's extraction. The causes and the changes they call for are
+run on sign-off's extraction. No layout picture was made, since nothing was
+routed, and the scratch databases of the three tries were overwritten by
+the later trials. The causes and the changes they call for are
 in the design review's table for this plan.

@@ -140,4 +140,22 @@ asks for more advance than the real launching registers need, by roughly
 (case 7), is therefore the next step toward the 2.5 ns target, because
 every 0.1 ns of advance given back at fast is about 0.2 ns of register
 latency at slow. Not run: detailed routing and sign-off's extraction of
-this tree.
+this tree. No layout picture was made at global route; the scratch
+database was kept only until later runs overwrote it.
+
+Rerun after a clean-up
+----------------------
+
+The SRAM branch's own helper for putting a cell in front of a pin was
+replaced by the trunk's (``trunk_delay_before``), which does the same. The
+third trial's tree stage was run again with it, at eight threads on cores
+0 to 7, and gave the same figures to the picosecond:
+
+.. code-block:: text
+
+   SRAM clock branch: 3 buffers in front of each hub
+   SRAM clock branch: 12 delay cells in front of the leaves in 2 rounds
+   registers clk   slow   6368 pins  min  2.697  mean  2.806  max  3.013 ns
+   registers clk   fast   6368 pins  min  1.175  mean  1.226  max  1.360 ns
+   sram advance slow  min  1.354  max  1.435 ns over 25 pins
+   sram advance fast  min  0.558  max  0.614 ns over 25 pins
