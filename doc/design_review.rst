@@ -161,8 +161,8 @@ second pass read only the requirements, the written plan and the kit's
 Liberty files, after the trial tree stage r45 had been run in a scratch
 folder but before any recorded run, and found cases 4 to 7. The junction
 feed, the row drivers and the buffers as register-side delay of cases 4 and
-5 are in the scripts since r46; the per-macro trim of case 6 and the
-routing allowance of case 7 are not yet.
+5 are in the scripts since r46, and the per-macro hold of case 6 with the
+allowance of case 7 since r49.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,8 @@ routing allowance of case 7 are not yet.
      - high
      - The advance is derived from ``A_DIN``'s hold with the derates and
        the register spread: 1.15 to 1.45 ns at slow, at least 0.50 ns at
-       fast, enforced by FLW-0944.
+       fast, enforced by FLW-0944. Since r49 replaced by each macro's own
+       hold (case 6), which counts every input pin's real hold.
      - sign-off's hold on the SRAM inputs of the flow's own routed layout
        before the timing ECO (not run yet: no routed 1.1 layout)
    * - 3
@@ -234,9 +235,11 @@ routing allowance of case 7 are not yet.
        advance, and misses hold by about 0.09 ns at 1.15 ns while the
        window check passes.
      - medium
-     - Each macro trimmed against the earliest clock arrival among the
-       registers in the fan-in of its data, mask and address pins, at both
-       corners; the mean-based window kept as a sanity check.
+     - Each macro held to the hold slack at its own input pins (data,
+       mask and address), read from the registers that launch into them at
+       both corners, with the allowance of case 7; buffers in front of the
+       hubs until every macro has it, FLW-0944 otherwise; the mean-based
+       window reported beside it as a check (r49).
      - sign-off's hold on every macro input pin at slow and fast on the
        flow's own routed layout before the timing ECO (not run yet)
    * - 7
@@ -246,6 +249,8 @@ routing allowance of case 7 are not yet.
        with nothing for the change from the tree to routing (1.0 moved by
        more than 0.1 ns).
      - low
-     - An allowance for the change from the tree to routing in the window,
-       carried into the latency budget of case 4.
+     - An allowance of 0.25 ns at slow and 0.12 ns at fast on each macro's
+       worst input (from r39's 0.28 ns, scaled to this tree's stages), and
+       the flow's repair timing the macro inputs with 0.17 ns of hold
+       uncertainty up to the route stage (r49).
      - as case 6

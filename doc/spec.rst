@@ -549,14 +549,20 @@ about 15 fF of wire in 0.15 ns, where 1.0 used a ``buf_16``.
 
 Matched stage counts leave the routes' lengths (104 to 1,305 um from the
 hub) and the groups' own tree depths to balance. Delay cells in front of a
-group root take up that remainder. The plan allows at most 0.5 ns of it at
-slow for any group.
+group root take up that remainder, up to the latest group as it stands
+before any cell goes in (a target taken again each round rose with every
+cell that landed inside the tolerance, run r49). The plan allows at most
+0.5 ns of it at slow for any group.
 
 The SRAM rows hang ahead of the hubs, the two rows of channel B on the
 trunk's root and the two of channel A on the junction, whichever is nearer:
-a route from there to the middle of the row's pin edge, repeated at the same spacing,
+a feed buffer (``buf_16``) there, so that the register side's net sees one
+input pin rather than the route's first span, a route from it to the
+middle of the row's pin edge, repeated at the same spacing,
 one ``buf_16`` there for a row of up to 2,141 um and one ``buf_4`` beside
-each macro's clock pins (``flow/sram_clock_branch.tcl``). The common clock
+each macro's clock pins (``flow/sram_clock_branch.tcl``). Without the feed
+buffers the register mean at slow rose by 0.12 ns when the rows were hung
+on (run r49). The common clock
 path of a register and a macro then runs up to the root or the junction,
 and the delay
 that makes the advance sits on the register side alone, as buffers in front
@@ -575,40 +581,58 @@ that register and U the register's latency beyond the point that its clock
 shares with the macro's (the trunk's root or junction), hold is met when
 1.05 A >= h + 0.05 - 0.95 t + 0.10 U. With U taken as the whole 2.5 ns and
 1.1 ns of the targets, less the root (about 0.15 and 0.07 ns), that is
-0.99 ns at slow and 0.41 ns at fast. The register that drives a macro pin
-can be the earliest of all, so the spread below the mean is added (0.16 ns
-at slow and 0.09 ns at fast in 1.0, run r44): 1.15 and 0.50 ns against the
-mean register latency. The window is therefore 1.15 to 1.45 ns at slow and
-at least 0.50 ns at fast. It is one-sided: the read path has about 1.9 ns to
-spare at 1.15 ns (the macros' clock-to-output reaches 6.56 to 6.73 ns at
-slow in the 512x32 macro's Liberty table, times 1.05) and gains with a
-larger advance, and writes have about
-7 ns. The upper bound only keeps the registers from being delayed further
-than they need. The branch script puts delay cells (``dlygate4sd3``,
-``dlygate4sd1`` and ``buf_2``, about 0.62, 0.25 and 0.12 ns at slow) in
-front of each leaf until its macro lies in the window at both corners, and
-the flow stops with an error (FLW-0944) when a macro cannot be brought into
-it. Because delay cells lose more than buffers from slow to fast, a macro
-trimmed to 1.15 ns at slow has only about 0.46 ns at fast, so the fast bound
-is the one that binds and about 1.25 ns at slow is carried in the budget
-(design review, case 5).
+0.99 ns at slow and 0.41 ns at fast against a register at the mean.
+
+That figure is not a bound on any one macro. The register that drives a
+macro pin can sit below the mean by the balancing residue and the spread in
+its group, and most paths have wire and logic after the register's output;
+a window against the mean (1.15 ns at slow and 0.50 ns at fast with 1.0's
+spread below the mean counted in, as the plan first had it) is both too
+loose for the earliest launching register and too tight for the rest
+(design review, case 6). The branch script therefore holds each macro to
+its own inputs: it reads hold at every input pin of each macro, from the
+registers that really launch into it, at slow and at fast on the tree
+stage's estimate, and the worst pin of each macro must keep an allowance
+for what hold loses between that estimate and sign-off's extraction of the
+routed layout (case 7): 0.25 ns at slow and 0.12 ns at fast. Release 1.0
+lost 0.28 ns at slow on its worst SRAM input between its global-route
+estimate and sign-off (run r39), over 25 register and 10 SRAM stages; this
+tree has about 16 and 6, and the fast corner's delays are less than half
+the slow corner's. A macro short of its allowance at either corner puts a
+``sg13g2_buf_8`` in front of every hub, one round at a time, which moves
+every register later; the flow stops with an error (FLW-0944) if twenty
+rounds do not bring every macro there (seen once, run r49, with an
+allowance of 5 ns). The bound is one-sided: the read path has about 1.9 ns
+to spare at 1.15 ns of advance (the macros' clock-to-output reaches 6.56 to
+6.73 ns at slow in the 512x32 macro's Liberty table, times 1.05) and gains
+with a larger advance, and writes have about 7 ns. No delay cells go in
+front of the leaves, since a later macro clock would only take slack from
+its read paths. The branch reports each macro's advance against the mean
+beside its hold slack, and how many macros lie below the mean-based 1.15
+and 0.50 ns, as a check of the derivation that does not stop the run.
+
+From the tree stage to the route stage the flow's repair times the macro
+inputs with the SDC's 0.05 ns hold uncertainty plus the fast allowance,
+0.17 ns at the macro clock pins (``flow/post_cts.tcl``; the flow's SDC of
+each later stage carries it), so that its hold repair keeps that margin on
+its own estimates. Release 1.0's repair met hold at the macro inputs on its
+estimates and left 24 of them short at sign-off (run r39). Sign-off, the
+timing ECO on sign-off's extraction and the hand-off views keep the SDC's
+0.05 ns.
 
 The mean register latency is then the trunk delay to the junction plus the
 larger of the register depth below the junction and the SRAM depth below
-the junction plus the advance. With the repeaters' real input transitions
-(about 0.1 ns) a 600 um span takes about 0.20 ns at slow, so the root, the
-repeater and the junction take about 0.55 ns at slow and 0.28 ns at fast.
-The SRAM depth (one or two repeaters, the row and leaf buffers) is about
-0.6 ns at slow, so the SRAM side asks for about 1.85 ns below the junction
-at slow with 1.25 ns of advance. The register side is the hub, two
-repeaters, the group root and the builder's tree; in the first trial the
-latest group was 2.4 ns from the port before balancing (run r45). The
-registers therefore govern when their tree is shallow enough, and
-otherwise the branch script delays every hub until the latest macro has its
-advance, and the SRAMs govern. Which side governs is read from the
-tree-stage report of each run (``flow/post_cts.tcl``), and the mean meets
-2.5 ns at slow only if both sides stay under about 1.95 ns below the
-junction.
+the junction plus the advance that the macros' inputs ask for. With the
+repeaters' real input transitions (about 0.1 ns) a 600 um span takes about
+0.20 ns at slow, so the root, the repeater and the junction take about
+0.55 ns at slow and 0.28 ns at fast. The register side is the hub, two
+repeaters, the group root and the builder's tree; the latest group was
+2.30 ns from the port at slow before balancing (run r49). With the advance
+read from each macro's own inputs, the SRAM side asks for at most one
+buffer in front of the hubs in run r49 (``PL``'s data inputs,
+0.13 ns of hold at fast with it), so the registers govern: 2.43 ns at slow
+and 1.05 ns at fast after the tree in that run. Which side governs is read
+from the tree-stage report of each run (``flow/post_cts.tcl``).
 
 At its targets the plan reaches the registers at least 1.6 ns earlier at
 slow and 0.4 ns earlier at fast than 1.0 did (4.097 and 1.806 ns, r44), so a

@@ -333,7 +333,13 @@ proc clock_trunk_balance {} {
             }
             utl::report "Clock trunk: group means at slow before balancing (ns): [join $lines {, }]"
         }
-        set target [tcl::mathfunc::max {*}[lmap item [dict values $means] {lindex $item 0}]]
+        # The target is the latest group before any cell goes in. Taken again
+        # each round, it rose with every cell that landed inside the tolerance
+        # above it, and the groups chased it: 2.30 ns before balancing ended
+        # at 2.37 to 2.43 ns (run r49's first tree).
+        if {!$round} {
+            set target [tcl::mathfunc::max {*}[lmap item [dict values $means] {lindex $item 0}]]
+        }
         set inserted 0
         dict for {name item} $means {
             lassign $item mean head

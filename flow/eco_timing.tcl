@@ -3,15 +3,31 @@
 # Runs in the flow variant "eco", on a copy of the base variant's 6_final
 # database, and writes 6_1_fill.odb there, so that the stock final report and
 # GDS steps finish it. It is meant for the last few dozen endpoints that the
-# route stage's repair leaves, on extracted parasitics, and routes the whole
-# block again from its guides (about 20 minutes of detailed routing at eight
-# threads in run r31).
+# route stage's repair leaves, on extracted parasitics. By default it routes
+# the whole block again from its guides (about 20 minutes of detailed routing
+# at eight threads in run r31); ECO_ROUTE=incremental routes only the changed
+# nets first (see the route below).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 set ::flow_sdc 1
 source $::env(PELOTAS_SDC)
 set_thread_count $::env(NUM_CORES)
+
+# The flow's SDC carries a wider hold uncertainty at the macro clock pins
+# (flow/post_cts.tcl), an allowance for its estimates. The ECO times
+# sign-off's extraction, so those pins get the SDC's 0.05 ns again.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+            lappend macro_clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+set_clock_uncertainty -hold 0.05 $macro_clock_pins
+utl::report "ECO: hold uncertainty 0.05 ns at [llength $macro_clock_pins] macro clock pins"
 
 # Parasitics come from sign-off's own extraction of the routed database, one
 # SPEF a corner (signoff run --only parasitics, make eco-parasitics): the
@@ -111,38 +127,77 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# count the nets whose pins changed or moved
-set changed 0
+# the nets whose pins changed or moved
+set changed_nets {}
 set after [net_signatures]
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    incr changed
+    lappend changed_nets $net
 }
-utl::report "ECO: $changed nets with changed or moved pins"
+utl::report "ECO: [llength $changed_nets] nets with changed or moved pins"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Every signal and clock wire is destroyed and detailed routing starts again
-# from the guides, which global routing kept for the unchanged nets and made
-# for the changed ones. With only the changed nets ripped up, r24's router
-# read all guides anyway and ended its first iteration at 29,393 violations
-# after 21 minutes (r23's full route: 9,758 after 7 minutes, 0 after 86), so
-# a full detailed route is the one seen to converge on this block.
-set ripped 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr ripped
+proc destroy_wires {nets} {
+    set ripped 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr ripped
+        }
     }
+    return $ripped
 }
-utl::report "ECO: wires of $ripped nets destroyed, all to route again"
 
+proc full_route {} {
+    # Every signal and clock wire is destroyed and detailed routing starts
+    # again from the guides, which global routing kept for the unchanged nets
+    # and made for the changed ones.
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} { lappend nets $net }
+    }
+    utl::report "ECO: wires of [destroy_wires $nets] nets destroyed, all to route again"
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1
+}
+
+# ECO_ROUTE selects the detailed route. "full" (the default) routes the whole
+# block again: with only the changed nets ripped up, r24's router (on 1.0's
+# r23 layout) read all guides anyway and ended its first iteration at 29,393
+# violations after 21 minutes, where the full route of r23 had 9,758 after 7
+# minutes and 0 after 86. "incremental" destroys only the changed nets'
+# wires and routes them among the kept ones, for at most
+# ECO_INCREMENTAL_ITERATIONS (default 20) iterations of the router; if that
+# stops with an error (DRT-1231, a pin without access) or leaves violations,
+# the script says so and falls back to the full route.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$eco_route ni {full incremental}} {
+    utl::error FLW 951 "ECO_ROUTE must be full or incremental, not $eco_route"
+}
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1
+if {$eco_route eq "incremental"} {
+    set iterations [expr {[info exists ::env(ECO_INCREMENTAL_ITERATIONS)] ? $::env(ECO_INCREMENTAL_ITERATIONS) : 20}]
+    utl::report "ECO: incremental route, wires of [destroy_wires $changed_nets] changed nets destroyed"
+    set start [clock seconds]
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_incremental.rpt \
+                    -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1 \
+                    -droute_end_iter $iterations} message]} {
+        utl::warn FLW 952 "ECO: incremental route stopped with an error after [expr {[clock seconds] - $start}] s: $message"
+        set left -1
+    } else {
+        set left [detailed_route_num_drvs]
+        utl::report "ECO: incremental route ended with $left violations after [expr {[clock seconds] - $start}] s"
+    }
+    if {$left != 0} {
+        utl::warn FLW 953 "ECO: incremental route not clean, the whole block is routed again"
+        full_route
+    }
+} else {
+    full_route
+}
 
 # Rerouted long nets can break the antenna rule again: repair and route once
 # more, as the route stage does.

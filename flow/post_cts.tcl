@@ -8,6 +8,23 @@ set ::flow_sdc 1
 source $::env(PELOTAS_SDC)
 clock_trunk_balance
 source $::env(PELOTAS_FLOW_DIR)/sram_clock_branch.tcl
+
+# The flow's hold repair keeps the fast corner's allowance at the macro
+# inputs: their clock pins carry the SDC's 0.05 ns hold uncertainty plus that
+# allowance from here to the route stage (written into the flow's SDC of each
+# later stage). Release 1.0's repair met hold there on its estimates and
+# sign-off still found 24 SRAM inputs short after routing (run r39). This is
+# the flow's own margin: sign-off, the timing ECO on sign-off's extraction
+# (flow/eco_timing.tcl sets these pins back to 0.05 ns) and the hand-off
+# views keep the SDC's.
+set sram_clock_pin_objects {}
+foreach entry $::sram_clock_pins {
+    lappend sram_clock_pin_objects [sta::find_pin [join $entry /]]
+}
+set sram_hold_uncertainty [expr {0.05 + 1e9 * [dict get $::sram_hold_allowance fast]}]
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pin_objects
+utl::report [format "Hold uncertainty %.2f ns at %d macro clock pins for the flow's repair" \
+    $sram_hold_uncertainty [llength $sram_clock_pin_objects]]
 source $::env(PELOTAS_FLOW_DIR)/rebuffer_chains.tcl
 
 # registers left on branch nets

@@ -3,17 +3,14 @@
 # The SRAM clock pins, detached before the tree was built, get a branch of
 # their own from the trunk: one buffer in the middle of each macro row's pin
 # edge, fed from the trunk's root or junction, and one leaf buffer beside
-# each macro's clock pins. Every hub is then delayed until the latest macro
-# is a full advance ahead of the mean register clock, and delay cells in
-# front of the other leaves bring each macro into the advance window of the
-# specification (Clock plan for release 1.1), at slow and at fast.
+# each macro's clock pins. Every hub is then delayed, a buffer at a time,
+# until hold at each macro's own inputs keeps its allowance at slow and at
+# fast (specification, Clock plan for release 1.1).
 source $::env(PELOTAS_FLOW_DIR)/clock_report.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(PELOTAS_MACRO_HALO)
-set ::sram_advance_min [dict create slow 1.15e-9 fast 0.50e-9]
-set ::sram_advance_max [dict create slow 1.45e-9]
 
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -80,7 +77,18 @@ foreach row_y [lsort -integer [dict keys $rows]] {
     set row_xy [list [um $row_x] [um $y]]
     set length [expr {abs([lindex $row_xy 0] - [lindex $feed_xy 0]) + abs([lindex $row_xy 1] - [lindex $feed_xy 1])}]
     set stages [expr {max(0, int(ceil($length / double([um $::trunk_spacing]))) - 1)}]
-    set net [trunk_route $feed_net $feed_xy $row_xy $stages sram_clk_route$row_index]
+    # A feed buffer at the root or junction carries the route, so that the
+    # register side's net there sees one buffer input instead of the route's
+    # first span (about 500 um of Metal5, some 110 fF at slow). Without it the
+    # registers' mean moved from 2.40 ns to 2.52 ns at slow when the rows were
+    # hung on (run r49's first tree).
+    lassign $feed_xy feed_x feed_y
+    set feed_buffer [add_cell sg13g2_buf_16 sram_clk_feed$row_index \
+        [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]]
+    set feed_out [add_clock_net sram_clk_feed${row_index}_net]
+    [$feed_buffer findITerm A] connect $feed_net
+    [$feed_buffer findITerm X] connect $feed_out
+    set net [trunk_route $feed_out $feed_xy $row_xy $stages sram_clk_route$row_index]
     set row_buffer [add_cell sg13g2_buf_16 sram_clk_row$row_index $row_x $y]
     set row_net [add_clock_net sram_clk_row${row_index}_net]
     [$row_buffer findITerm A] connect $net
@@ -98,7 +106,7 @@ foreach row_y [lsort -integer [dict keys $rows]] {
         }
         lappend leaves [list $leaf [dict get $info pins] $inst_name]
     }
-    utl::report [format "SRAM clock branch: row %d, %.1f um from the %s with %d repeaters" \
+    utl::report [format "SRAM clock branch: row %d, %.1f um from the %s with a feed buffer and %d repeaters" \
         $row_index [expr {$length / double($dbu)}] $feed $stages]
     incr row_index
 }
@@ -140,79 +148,97 @@ proc leaf_advances {leaves} {
     return $advances
 }
 
-# register side later until the latest macro has its full advance
-# Each round puts one cell in front of every region's register buffer.
-set margin 0.05e-9
-set padded 0
-for {set round 0} {$round < 20} {incr round} {
-    estimate_parasitics -placement
-    set advances [leaf_advances $leaves]
-    set deficit [dict create]
-    foreach corner {slow fast} {
-        set least [tcl::mathfunc::min {*}[lmap {name values} $advances {dict get $values $corner}]]
-        dict set deficit $corner [expr {[dict get $::sram_advance_min $corner] + $margin - $least}]
+# Hold at each macro's own inputs, worst pin a corner, from the registers
+# that really launch into it (design review, case 6). The slack is read with
+# the SDC's 0.05 ns hold uncertainty, on the placement estimate.
+proc macro_hold_slacks {leaves} {
+    set slacks [dict create]
+    foreach leaf $leaves {
+        set inst_name [lindex $leaf 2]
+        set pins {}
+        foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && ![regexp {^[AB]_CLK$} $name] && [$iterm getNet] ne "NULL"} {
+                lappend pins [sta::find_pin $inst_name/$name]
+            }
+        }
+        if {![llength $pins]} {
+            utl::error FLW 946 "$inst_name has no connected input pins to time."
+        }
+        foreach corner {slow fast} {
+            set path [lindex [find_timing_paths -path_delay min -to $pins -corner $corner \
+                -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$path eq ""} {
+                utl::error FLW 947 "$inst_name: no hold path to its inputs at the $corner corner."
+            }
+            dict set slacks $inst_name $corner [expr {1e-9 * [get_property $path slack]}]
+        }
     }
-    if {[dict get $deficit slow] <= 0 && [dict get $deficit fast] <= 0} break
+    return $slacks
+}
+
+# register side later until every macro keeps its hold allowance
+# The allowance is what hold at a macro input is expected to lose between
+# this estimate and sign-off's extraction of the routed layout (design
+# review, case 7): release 1.0 lost 0.28 ns at slow on its worst SRAM input
+# between the global-route estimate and sign-off (run r39), over 25 register
+# stages and 10 SRAM stages; this tree has about 16 and 6, and the fast
+# corner's delays are less than half the slow corner's. A macro with less
+# slack than its allowance at either corner gets a buffer in front of every
+# hub, one round at a time, which moves all registers later; the run stops
+# (FLW-0944) if twenty rounds do not bring it there. PELOTAS_SRAM_HOLD_ALLOWANCE
+# ("slow fast", in ns) replaces the allowance, to show the stop.
+set ::sram_hold_allowance [dict create slow 0.25e-9 fast 0.12e-9]
+if {[info exists ::env(PELOTAS_SRAM_HOLD_ALLOWANCE)]} {
+    lassign $::env(PELOTAS_SRAM_HOLD_ALLOWANCE) slow fast
+    set ::sram_hold_allowance [dict create slow [expr {$slow * 1e-9}] fast [expr {$fast * 1e-9}]]
+}
+proc sram_hold_short {slacks} {
+    set short {}
+    dict for {name values} $slacks {
+        foreach corner {slow fast} {
+            if {[dict get $values $corner] < [dict get $::sram_hold_allowance $corner]} {
+                lappend short [format "%s %s %.3f ns" $name $corner [expr {1e9 * [dict get $values $corner]}]]
+            }
+        }
+    }
+    return $short
+}
+set padded 0
+for {set round 0} {1} {incr round} {
+    estimate_parasitics -placement
+    set slacks [macro_hold_slacks $leaves]
+    set short [sram_hold_short $slacks]
+    if {![llength $short]} break
+    if {$round == 20} {
+        utl::error FLW 944 "SRAM inputs short of their hold allowance (slow [format %.2f [expr {1e9 * [dict get $::sram_hold_allowance slow]}]] ns, fast [format %.2f [expr {1e9 * [dict get $::sram_hold_allowance fast]}]] ns) after $padded buffers in front of each hub: [join $short {; }]"
+    }
     # Buffers keep about half their slow delay at fast, delay cells only 0.4,
-    # and the fast bound is the one that binds.
+    # and the fast corner is the one that binds.
     clock_trunk_delay_registers sg13g2_buf_8
     incr padded
 }
 utl::report "SRAM clock branch: $padded buffers in front of each hub"
 
-# delay trim, a cell a round in front of each leaf that is still early
-# At slow, dlygate4sd3 gives about 0.6 ns, dlygate4sd1 about 0.25 ns and a
-# buf_2 about 0.12 ns, and at fast less than half of that. A cell goes in
-# only where the macro keeps its minimum advance at both corners afterwards.
-# The buf_2 step is there because the window is only 0.3 ns wide at slow.
-set cell_delay [dict create \
-    sg13g2_dlygate4sd3_1 [dict create slow 0.62e-9 fast 0.30e-9] \
-    sg13g2_dlygate4sd1_1 [dict create slow 0.25e-9 fast 0.13e-9] \
-    sg13g2_buf_2         [dict create slow 0.12e-9 fast 0.05e-9]]
-set added 0
-for {set round 0} {$round < 12} {incr round} {
-    estimate_parasitics -placement
-    set advances [leaf_advances $leaves]
-    set inserted 0
-    foreach leaf $leaves {
-        set advance [dict get $advances [lindex $leaf 2]]
-        if {[dict get $advance slow] <= [dict get $::sram_advance_max slow]} continue
-        foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
-            set fits 1
-            foreach corner {slow fast} {
-                if {[dict get $advance $corner] - [dict get $cell_delay $master $corner] < [dict get $::sram_advance_min $corner]} {
-                    set fits 0
-                }
-            }
-            if {$fits} {
-                trunk_delay_before [[lindex $leaf 0] findITerm A] $master sram_clk_delay$added
-                incr added
-                incr inserted
-                break
-            }
-        }
-    }
-    if {!$inserted} break
-    global_connect
-    detailed_placement
-}
-utl::report "SRAM clock branch: $added delay cells in front of the leaves in $round rounds"
-estimate_parasitics -placement
+# No trim in front of the leaves: with each macro held to its own inputs'
+# hold, a later macro clock would only take slack from its read paths.
 
-# every macro inside the window, or the run stops
-proc sram_advance_check {leaves} {
-    set outside {}
+# each macro's advance against the mean register clock and its hold slack
+# The advance window of release 1.1's plan (1.15 ns at slow, 0.50 ns at fast
+# against the mean, with the spread below the mean counted in) is reported
+# beside it, as a check of the derivation, and does not stop the run.
+proc sram_advance_report {leaves slacks} {
+    set below 0
     dict for {name advance} [leaf_advances $leaves] {
-        set line [format "%s slow %.3f fast %.3f" $name [expr {1e9 * [dict get $advance slow]}] [expr {1e9 * [dict get $advance fast]}]]
-        utl::report "SRAM clock advance: $line ns"
-        if {[dict get $advance slow] < [dict get $::sram_advance_min slow]
-            || [dict get $advance slow] > [dict get $::sram_advance_max slow]
-            || [dict get $advance fast] < [dict get $::sram_advance_min fast]} {
-            lappend outside $line
+        set slow [expr {1e9 * [dict get $advance slow]}]
+        set fast [expr {1e9 * [dict get $advance fast]}]
+        utl::report [format "SRAM clock advance: %s slow %.3f fast %.3f ns, hold slack slow %.3f fast %.3f ns" \
+            $name $slow $fast [expr {1e9 * [dict get $slacks $name slow]}] [expr {1e9 * [dict get $slacks $name fast]}]]
+        if {$slow < 1.15 || $fast < 0.50} {
+            incr below
         }
     }
-    if {[llength $outside]} {
-        utl::error FLW 944 "SRAM clock advance outside its window (slow [format %.2f [expr {1e9 * [dict get $::sram_advance_min slow]}]] to [format %.2f [expr {1e9 * [dict get $::sram_advance_max slow]}]] ns, fast from [format %.2f [expr {1e9 * [dict get $::sram_advance_min fast]}]] ns): [join $outside {; }]"
-    }
+    utl::report "SRAM clock advance: $below of [dict size $slacks] macros below the mean-based window of 1.15 ns at slow or 0.50 ns at fast"
 }
-sram_advance_check $leaves
+estimate_parasitics -placement
+sram_advance_report $leaves [macro_hold_slacks $leaves]
