@@ -561,8 +561,9 @@ input pin rather than the route's first span, a route from it to the
 middle of the row's pin edge, repeated at the same spacing,
 one ``buf_16`` there for a row of up to 2,141 um and one ``buf_4`` beside
 each macro's clock pins (``flow/sram_clock_branch.tcl``). Without the feed
-buffers the register mean at slow rose by 0.12 ns when the rows were hung
-on (run r49). The common clock
+buffers, the register mean at slow after the tree stood about 0.1 ns above
+the group means taken before the rows were hung on (run r49, first tree);
+with them, the same gap held one hub buffer of about 0.1 ns (second tree). The common clock
 path of a register and a macro then runs up to the root or the junction,
 and the delay
 that makes the advance sits on the register side alone, as buffers in front

@@ -66,3 +66,17 @@ handoff-all:
 	$(MAKE) --no-print-directory check-views HANDOFF_REV=base
 	$(MAKE) --no-print-directory handoff HANDOFF_ODB=$(REVB_ODB) HANDOFF_REV=revb
 	$(MAKE) --no-print-directory check-views HANDOFF_REV=revb
+
+# every port arc of the views against an earlier release's views of the same
+# revision (ARCS_OLD: a folder with base/ and revb/ as make handoff-all
+# leaves them under build/handoff, for instance from a checkout of v1.0)
+ARCS_OLD ?=
+.PHONY: compare-arcs test-compare-arcs
+compare-arcs:
+	@test -n "$(ARCS_OLD)" || { echo "compare-arcs: set ARCS_OLD to the earlier release's hand-off folder"; exit 1; }
+	python3 scripts/compare_port_arcs.py $(ARCS_OLD)/$(HANDOFF_REV) $(HANDOFF_DIR) \
+	    --out $(HANDOFF_DIR)/port_arcs_against_old.txt
+
+# the comparison must fail on a missing view and on a lost arc
+test-compare-arcs:
+	COMPARE_VIEWS=$(HANDOFF_DIR) tests/compare_port_arcs/run.sh
