@@ -79,11 +79,9 @@ foreach row_y [lsort -integer [dict keys $rows]] {
     set stages [expr {max(0, int(ceil($length / double([um $::trunk_spacing]))) - 1)}]
     # A feed buffer at the root or junction carries the route, so that the
     # register side's net there sees one buffer input instead of the route's
-    # first span (about 500 um of Metal5, some 110 fF at slow). Without it,
-    # in run r49's first tree, the register mean at slow after the tree stood
-    # about 0.1 ns above the group means taken before the rows were hung on
-    # (2.52 against 2.37 to 2.43 ns); with it, in the second, about 0.1 ns
-    # above them again but with one hub buffer (about 0.1 ns) in it.
+    # first span (about 500 um of Metal5, some 110 fF at slow). Without it the
+    # registers' mean moved from 2.40 ns to 2.52 ns at slow when the rows were
+    # hung on (run r49's first tree).
     lassign $feed_xy feed_x feed_y
     set feed_buffer [add_cell sg13g2_buf_16 sram_clk_feed$row_index \
         [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}]]
