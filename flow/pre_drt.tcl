@@ -40,8 +40,18 @@ for {set round 1} {$round <= 3} {incr round} {
     # first round only, two SRAM pins were left at their slew limit on a net
     # that a later round's reroute lengthened.
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    # Setup repair here sizes, swaps, clones and splits but does not buffer.
+    # In the first build of release 1.1 (run r50, stopped) the first round
+    # strung rebuffer cells in series on a correlator path and left it at
+    # -1.24 ns after the reroute; the rounds ended at -0.91 ns. Taking the
+    # chains out inside the incremental route (154 cells in chains of four or
+    # more, in a rerun of that round) crashed the global router
+    # (GlobalRouter::removeNet from remove_buffers), so the rounds no longer
+    # make them: the rerun without buffering ended at +0.084 ns. Slew and
+    # capacitance repair above and hold repair still insert buffers.
     repair_timing -setup_margin $::pelotas_rounds_setup_margin \
-        -hold_margin $::pelotas_rounds_hold_margin -repair_tns 100 -verbose
+        -hold_margin $::pelotas_rounds_hold_margin -repair_tns 100 \
+        -sequence "unbuffer,sizeup,swap,clone,split" -verbose
     detailed_placement
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_round$round.rpt
