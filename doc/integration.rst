@@ -37,18 +37,35 @@ only its own domain, so they may come in any order. The minimum lengths are
 Both clocks are distributed inside the block by its own trees, so the chip
 delivers each to its port only. The port budgets below count from the mean
 clock arrival at the block's registers, which the chip's tree must allow
-for: in the flow's report after the tree of run r29, the ``clk`` registers
-are reached 4.099 to 4.391 ns after the port at slow (mean 4.231 ns) and
-1.816 to 1.986 ns at fast, the ``hclk`` registers 1.051 to 1.114 ns at slow
-(0.455 to 0.484 ns at fast). The
-``clk`` tree has a trunk of its own (a root buffer by the port, one tap per
-region, delay cells that align the gated groups), and the SRAM clock pins
-hang on a separate branch from the same port whose delay cells are trimmed
-so that each SRAM is clocked about 1.0 ns ahead of the mean register clock
-at slow (0.886 to 1.108 ns in r29, 0.416 to 0.493 ns at fast); their read data
-then has that much more of the cycle. The SRAMs' data inputs need up to
-0.98 ns of hold at slow, which is why the ECO of run r31 added hold buffers
-on them.
+for. In sign-off's report of release 1.1 (run r51) the ``clk`` registers are
+reached 2.282 ns after the port at slow on average (2.161 to 2.502 ns),
+1.463 ns at typical and 1.000 ns at fast (0.941 to 1.109 ns), the ``hclk``
+registers 0.771 ns at slow, 0.488 ns at typical and 0.327 ns at fast.
+
+The ``clk`` tree (Pelotas-DSE block specification, Clock plan for release
+1.1) has a trunk from a root buffer by the port up the east column to a
+junction, one hub a region, matched routes to the five clock gates and
+three taps, and 13 stages from the port to a register on average. The SRAM
+clock pins hang on branches of their own from the root and the junction,
+ahead of the register side, so that each SRAM is clocked 0.90 to 1.27 ns
+ahead of the mean register clock at slow and 0.38 to 0.55 ns at fast
+(``make clock-cost`` on r51); their read data then has that much more of
+the cycle, and their data inputs, which need up to 0.98 ns of hold at slow,
+meet it without hold buffers (the worst +0.37 ns at slow and +0.14 ns at
+fast on the flow's layout before the ECO, r51).
+
+**Release 1.1 changes the block's clock insertion, and the chip must
+balance its tree again on the 1.1 views.** Against release 1.0 (sign-off's
+means: 4.097 ns at slow and 1.806 ns at fast) the ``clk`` registers are
+reached 1.82 ns earlier at slow and 0.81 ns earlier at fast; in the timing
+models (run r52) the ``clk`` clock-tree path fell from 4.40 to 4.64 ns to
+2.44 to 2.45 ns at slow and from 2.05 to 2.13 ns to 1.08 to 1.09 ns at fast,
+every ``clk`` output comes 1.32 to 2.28 ns earlier at slow and 0.64 to
+1.02 ns earlier at fast, and the ``clk`` inputs need 0.42 to 0.85 ns less
+hold and 0.42 to 0.90 ns more setup at fast. ``hclk``'s insertion fell by
+0.20 to 0.30 ns at slow and 0.10 to 0.15 ns at fast. A chip balanced on
+1.0's views would clock its own registers about 1 ns too late at fast
+against the block's outputs and miss hold there.
 
 Timing at the ports
 -------------------
@@ -133,19 +150,20 @@ because no current had to cross the block.
      - where (um)
      - limit
    * - ``VDD``
-     - 4.62 mV (0.385%)
-     - ``clkbuf_5_5_0_clk_front`` (1379.76, 248.97)
+     - 3.55 mV (0.296%)
+     - ``clkbuf_4_3_0_clk_tap_b_net`` (861.56, 333.09)
      - 3%
    * - ``VSS``
-     - 4.11 mV (0.343%)
-     - ``max_length13057`` (980.4, 246.09)
+     - 3.36 mV (0.280%)
+     - ``sram_clk_row0`` (710.64, 275.55)
      - 3%
 
-These figures are from the sign-off of the signed-off base layout (run r31),
-at 61.39 mW on the workload at the typical corner; revision B (r32) gives
-the same to two digits. The worst points lie midway between the west and
-east edges, as far from both feed lines as they can be (run r21 on the r10
-layout: 0.50% and 0.42%, nearer the middle of the die). The 3% per rail is the block's share, and the chip's own
+These figures are from the sign-off of release 1.1's base layout (run r51),
+at 50.17 mW on the workload at the typical corner (release 1.0: 0.385% and
+0.343% at 61.39 mW, r31); revision B gives the same to the microvolt. The
+worst points lie between the two feed lines, 711 and 862 um from the west
+edge in r51 (run r21 on the r10 layout: 0.50% and 0.42%, nearer the middle
+of the die). The 3% per rail is the block's share, and the chip's own
 drop up to the strap ends comes on top. A chip that reaches only one edge
 leaves half the feed points unused, and the block has not been judged that
 way.
@@ -199,8 +217,8 @@ use the SRAMs' -55 C Liberty, as the flow does.
 Every timing model is written in an OpenROAD session of its own. With the
 slow corner also loaded, the fast model of r10 gave 3.754 ns from ``clk`` to
 ``m_rec_tdata[0]``, against 1.621 ns in a session of its own, which would hide
-hold misses at the top (r10's clock tree was shallower than r31's: r31's fast
-model gives 2.428 ns). The models are made without the SDC's
+hold misses at the top (r10's clock tree was shallower than release 1.0's:
+1.0's fast model gave 2.428 ns, release 1.1's gives 1.473 ns, r52). The models are made without the SDC's
 ``sg13g2_buf_4`` port drivers, because each input keeps one setup and one hold
 margin and the top adds its own driver. OpenSTA also leaves out port delays,
 loads and derates when it makes a model, so the top applies its own. The block's clock tree is inside the clock-to-output
@@ -231,8 +249,12 @@ delays. There is no corner-less ``pelotas_dse_<mode>.sdc`` (until run r43
 there was, written at typical), because a top would take it for every
 corner, and ``make check-views`` fails if one is there.
 
-The views of the signed-off layouts of both revisions (runs r31 and r32)
-were built by ``make handoff-all`` in run r43, with the SDC views by corner:
+The views of release 1.1's signed-off layouts of both revisions (run r51)
+were built and checked by the steps of ``make handoff-all`` in run r52
+(both ``check-views`` PASS), and every port arc compared with release
+1.0's views (``make compare-arcs``: the same 627 arc tables in each view,
+the changes above). Release 1.0's views were built by ``make handoff-all``
+in run r43, with the SDC views by corner:
 13 sessions a revision (parasitics, six models, six SDC views), two at a
 time on two cores; each session took 14 to 21 s and under 0.81 GB, and the
 whole target 284 s. ``make check-views`` (the script
@@ -358,12 +380,14 @@ at run time.
 Known limits
 ------------
 
-- Both revisions were signed off on the layouts of runs r31 and r32, and
-  ``make signoff`` rebuilt both identically from a clean checkout (r34).
+- Release 1.1's revisions were signed off on the layouts of run r51, built
+  from a clean checkout of ``3b7773f``; release 1.0's (runs r31 and r32,
+  rebuilt identically in r34) stay buildable from the tag ``v1.0``.
 - The static IR figures depend on the chip feeding the TopMetal2 strap
   ends on both the west and the east edge (Supplies).
 - The block has no Activ, GatPoly or metal fill. Sign-off's DRC leaves out
-  the kit's density rules; run alone on r31's GDS (run r36) they fail on
+  the kit's density rules; run alone on release 1.0's r31 GDS (run r36; not
+  rerun on 1.1) they fail on
   every layer but GatPoly (Activ 33.52% against 35%, Metal1 to Metal5 13.7%
   to 29.7% against 35%, TopMetal1 and TopMetal2 about 5.6% against 25%).
   The chip's fill must be drawn over the block's GDS, since its LEF
