@@ -191,7 +191,8 @@ allowance of case 7 since r49.
        fast, enforced by FLW-0944. Since r49 replaced by each macro's own
        hold (case 6), which counts every input pin's real hold.
      - sign-off's hold on the SRAM inputs of the flow's own routed layout
-       before the timing ECO (not run yet: no routed 1.1 layout)
+       before the timing ECO: r51, sign-off timing passes on that layout,
+       worst SRAM input +0.37 ns at slow and +0.14 ns at fast
    * - 3
      - The 1.1 tree reaches the registers about 1.6 ns earlier at slow and
        0.6 ns earlier at fast than 1.0's, so a chip whose tree is balanced
@@ -202,7 +203,8 @@ allowance of case 7 since r49.
      - The integration notes and the README state that the chip rebalances
        its tree for 1.1, with the change of insertion at each corner.
      - comparison of every port arc of the 1.1 Liberty views with 1.0's in
-       the hand-off record (not run yet)
+       the hand-off record: r52 (``clk`` outputs 0.64 to 1.02 ns earlier at
+       fast, insertion about 1.0 ns earlier at fast and 2.0 ns at slow)
    * - 4
      - Mean latency at slow: the trunk's repeaters see 0.1 ns transitions,
        not 0.02 ns, so a 600 um span takes about 0.20 ns and the trunk to
@@ -217,7 +219,8 @@ allowance of case 7 since r49.
        budgeted at 1.30 ns or less from the port at slow; the sums redone
        from Liberty at realistic transitions.
      - clock report of each run at both corners; after the tree 3.060 ns at
-       slow in r45, 2.870 ns and 2.806 ns in r46 (missed)
+       slow in r45, 2.870 ns and 2.806 ns in r46 (missed), 2.426 ns in r49;
+       sign-off 2.282 ns in r51 (met)
    * - 5
      - The fast bound sets the trim: delay cells keep 0.40 to 0.43 of their
        slow delay at fast, a ``buf_16`` stage 0.52, so a macro trimmed to
@@ -241,7 +244,8 @@ allowance of case 7 since r49.
        hubs until every macro has it, FLW-0944 otherwise; the mean-based
        window reported beside it as a check (r49).
      - sign-off's hold on every macro input pin at slow and fast on the
-       flow's own routed layout before the timing ECO (not run yet)
+       flow's own routed layout before the timing ECO: r51, +0.37 and
+       +0.14 ns
    * - 7
      - The window keeps about 10 ps: the fastest scan-flop output at slow is
        ``Q_N`` at 0.253 ns (1.139 ns needed), and at fast the 1P macro's
@@ -253,4 +257,7 @@ allowance of case 7 since r49.
        worst input (from r39's 0.28 ns, scaled to this tree's stages), and
        the flow's repair timing the macro inputs with 0.17 ns of hold
        uncertainty up to the route stage (r49).
-     - as case 6
+     - as case 6: ``PL``'s worst input read +0.51 / +0.17 ns on the
+       global-route estimate after the flow's repair (r49) and +0.37 /
+       +0.14 ns on sign-off's extraction of the routed layout (r51), a
+       loss of 0.14 and 0.03 ns against the allowance of 0.25 and 0.12 ns

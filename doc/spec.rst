@@ -505,9 +505,8 @@ crossed the die several times (r10, -0.36 ns of recovery). ``hresetn`` has
 Clock plan for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two sections above describe release 1.0's tree (tag ``v1.0``). The
-flow scripts of later commits build the tree of this plan, which is not yet
-signed off.
+The two sections above describe release 1.0's tree (tag ``v1.0``). This
+plan is release 1.1's tree (tag ``v1.1``), signed off in run r51.
 
 Release 1.0 reaches the ``clk`` registers about 4.1 ns after the port at slow
 (23 stages on average, 26 at most) and spends 21.9 mW of its 61.4 mW in the
@@ -635,12 +634,15 @@ buffer in front of the hubs in run r49 (``PL``'s data inputs,
 and 1.05 ns at fast after the tree in that run. Which side governs is read
 from the tree-stage report of each run (``flow/post_cts.tcl``).
 
-At its targets the plan reaches the registers at least 1.6 ns earlier at
-slow and 0.4 ns earlier at fast than 1.0 did (4.097 and 1.806 ns, r44), so a
-chip whose tree is balanced on 1.0's views would miss hold at the block's
-outputs (design review, case 3). The chip must rebalance its tree on the
-1.1 views; the integration notes will give the change at each corner from
-the signed-off 1.1 layout.
+The signed-off layout of release 1.1 (run r51) reaches the ``clk``
+registers 2.282 ns after the port at slow and 1.000 ns at fast on sign-off's
+figures, 1.82 and 0.81 ns earlier than 1.0 did (4.097 and 1.806 ns), with a
+spread of 0.341 ns at slow, and its clock network draws 10.94 mW of 50.17 mW
+at typ. A chip whose tree is balanced on 1.0's views would therefore miss
+hold at the block's outputs (design review, case 3): every ``clk`` output
+comes 0.64 to 1.02 ns earlier at fast (run r52). The chip must balance its
+tree again on the 1.1 views; the integration notes give the change at each
+corner.
 
 Scan chains
 ~~~~~~~~~~~

@@ -487,3 +487,53 @@ noted; WNS and TNS in ns.
      -
      -
      -
+   * - r49
+     - ``408d6b7``
+     - 1.1 tree with each macro held to its own inputs' hold (allowance 0.25 / 0.12 ns), feed buffers on the SRAM routes, fixed balance target; tree stage and global route on 1.0's placement: ``clk`` 2.426 / 1.053 ns after the tree, 2.519 / 1.116 ns on the global-route estimate, one ``buf_8`` a hub, spread 0.308 ns, clock power 11.9 mW; FLW-0944 shown with an allowance of 5 ns
+     - -0.08 (global route)
+     - -0.54
+     - +0.05
+     - 0
+     -
+     -
+     - ``r49_clock_trial.rst``
+   * - r50
+     - ``408d6b7``
+     - first clean build of 1.1, stopped in the ECO: the pre-route rounds strung rebuffer chains (-0.078 to -0.907 ns); rounds rerun without the buffering move: +0.084 ns; incremental ECO route tried on its layout: 0 violations in 6 min 38 s, sign-off timing there -0.378 ns on the chain path, hold +0.050 ns
+     - -0.53 (sign-off extraction, before the ECO)
+     -
+     - +0.01
+     - 0
+     - 0 (router)
+     -
+     - ``r50_first_build.rst``
+   * - r51
+     - ``3b7773f``
+     - release 1.1 from a clean checkout: flow, ECO, revision-B ECO, both sign-offs with ``--record`` (SIGNOFF PASS, 29 and 30 checks) and the own checks; ``clk`` 2.282 / 1.000 ns, spread 0.341 ns, clock power 10.94 mW, total 50.17 mW; flow layout before the ECO passes sign-off timing (SRAM inputs +0.37 / +0.14 ns)
+     - +0.487
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 886,550 um2 cells
+     - ``r51_make_signoff.rst``
+   * - r52
+     - ``3b7773f``
+     - hand-off views of both revisions (the steps of ``make handoff-all``), both check-views PASS; every port arc against 1.0's views: the same 627 arc tables, ``clk`` insertion 1.0 ns earlier at fast, 2.0 ns at slow
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r52_handoff_views.rst``
+   * - r53
+     - ``482d1da``
+     - ``--release`` on r51's build, both configurations: SIGNOFF PASS (30 and 31 checks, record and goals pass)
+     - +0.487
+     - 0
+     - +0.040
+     - 0
+     - 0
+     -
+     - ``r53_release.rst``

@@ -120,10 +120,12 @@ SDC's 0.05 ns):
    slow  u_pl.u_macro/B_DIN[5]   2.40  2.77  0.37 (MET)
    fast  u_pl.u_macro/B_DIN[5]   1.03  1.17  0.14 (MET)
 
-Release 1.0's same layout had -0.117 ns at slow there (r39). The tree stage
-left ``PL``'s inputs at 0.345 ns at slow and 0.127 ns at fast on its
-estimate (r49), so routing and extraction moved them by +0.02 and +0.01 ns,
-well inside the allowance of 0.25 and 0.12 ns (design review, cases 6 and 7).
+Release 1.0's same layout had -0.117 ns at slow there (r39). On the
+global-route estimate after the flow's repair, the same tree had ``PL``'s
+worst input at +0.51 ns at slow and +0.17 ns at fast against sign-off's
+0.05 ns uncertainty (r49), so routing and extraction took 0.14 and 0.03 ns,
+inside the allowance of 0.25 and 0.12 ns (design review, cases 6 and 7);
+release 1.0 lost 0.28 ns at slow over the same step.
 
 Sign-off figures against the release 1.1 targets
 ------------------------------------------------
