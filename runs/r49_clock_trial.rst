@@ -1,5 +1,5 @@
 r49: the 1.1 tree with each macro held to its own inputs (tree stage and global route)
-=====================================================================================
+======================================================================================
 
 Changed after r46/r47 (design review, cases 6 and 7): the SRAM branch no
 longer delays the hubs until every macro has an advance of 1.15 ns at slow

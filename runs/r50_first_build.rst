@@ -1,5 +1,5 @@
 r50: first clean build of release 1.1 (stopped in the timing ECO)
-================================================================
+=================================================================
 
 A fresh clone of commit ``408d6b7`` (r49's tree) with an empty ``build/``,
 in one command, cores 0 to 7:

@@ -1,5 +1,5 @@
 r51: release 1.1 built from a clean checkout and signed off, both revisions
-==========================================================================
+===========================================================================
 
 A fresh clone of commit ``3b7773f`` (r49's tree and r50's change to the
 pre-route rounds) with an empty ``build/`` (a link to an empty folder under
