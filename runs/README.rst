@@ -537,3 +537,13 @@ noted; WNS and TNS in ns.
      - 0
      -
      - ``r53_release.rst``
+   * - r54
+     - ``8bca4a0``
+     - CI from a clean clone (``.ci/run`` under ``env -i`` with only PATH, FLOW_HOME, PDK_ROOT, PDK and PYTHON_EXE, HOME empty, cores 0-7): exit 0 in 1,123 s; function 4 passed, early 3 passed (lock N/A outside the workspace), check_floorplan all items passed (56.19%). The later commits change only records and documents
+     -
+     -
+     -
+     -
+     -
+     -
+     -
