@@ -82,8 +82,9 @@ from it.
 Incremental ECO route, tried on this build's layout
 ---------------------------------------------------
 
-Finding 2 of the 1.0 review asked for the incremental round of the timing
-ECO once more on a new layout. ``flow/eco_timing.tcl`` now takes
+Release 1.0's timing ECO routes the whole block again, since r24's
+incremental route did not converge on r23's layout; this tries the
+incremental round once more, on a new layout. ``flow/eco_timing.tcl`` now takes
 ``ECO_ROUTE=incremental`` (default ``full``, which the build uses): only the
 changed nets are left to the router, for at most 20 iterations, and the
 script falls back to the full route if the router stops with an error or
