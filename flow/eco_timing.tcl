@@ -4,8 +4,9 @@
 # database, and writes 6_1_fill.odb there, so that the stock final report and
 # GDS steps finish it. It is meant for the last few dozen endpoints that the
 # route stage's repair leaves, on extracted parasitics. By default it routes
-# only the changed nets among the kept wires, and the whole block again from
-# its guides if that is not clean (see the route below).
+# the whole block again from its guides (about 20 minutes of detailed routing
+# at eight threads in run r31); ECO_ROUTE=incremental routes only the changed
+# nets first (see the route below).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -163,17 +164,16 @@ proc full_route {} {
         -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1
 }
 
-# ECO_ROUTE selects the detailed route. "incremental" (the default since
-# release 1.1) destroys only the changed nets' wires and routes them among
-# the kept ones, for at most ECO_INCREMENTAL_ITERATIONS (default 20)
-# iterations of the router; if that stops with an error (DRT-1231, a pin
-# without access) or leaves violations, the script says so and falls back to
-# the full route. On r50's layout it converged in 6 min 38 s at six threads.
-# "full" routes the whole block again from the guides (about 20 minutes at
-# eight threads in r31 and r51): release 1.0 and 1.1 were built with it,
-# because r24's incremental route on r23's layout ended its first iteration
-# at 29,393 violations after 21 minutes.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+# ECO_ROUTE selects the detailed route. "full" (the default) routes the whole
+# block again: with only the changed nets ripped up, r24's router (on 1.0's
+# r23 layout) read all guides anyway and ended its first iteration at 29,393
+# violations after 21 minutes, where the full route of r23 had 9,758 after 7
+# minutes and 0 after 86. "incremental" destroys only the changed nets'
+# wires and routes them among the kept ones, for at most
+# ECO_INCREMENTAL_ITERATIONS (default 20) iterations of the router; if that
+# stops with an error (DRT-1231, a pin without access) or leaves violations,
+# the script says so and falls back to the full route.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
 if {$eco_route ni {full incremental}} {
     utl::error FLW 951 "ECO_ROUTE must be full or incremental, not $eco_route"
 }

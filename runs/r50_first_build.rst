@@ -136,6 +136,5 @@ misses on the rounds' chain that this build carries (the ECO's own estimate
 before routing was -0.128 ns there). A full-route ECO of the same layout
 was not run, so the two routes were not compared on one database. The
 release build r51 was already running with the full route when this trial
-ended, so release 1.1 keeps the full route. The incremental route is the
-default from the commit after the tag ``v1.1``; the next build that runs
-the ECO uses it (the ECO stage's stamp changes with the script).
+ended, so release 1.1 keeps the full route; the incremental route becomes
+the default only in a later build, with its own record.
