@@ -51,8 +51,8 @@ ahead of the register side, so that each SRAM is clocked 0.90 to 1.27 ns
 ahead of the mean register clock at slow and 0.38 to 0.55 ns at fast
 (``make clock-cost`` on r51); their read data then has that much more of
 the cycle, and their data inputs, which need up to 0.98 ns of hold at slow,
-meet it without hold buffers (the worst +0.37 ns at slow and +0.14 ns at
-fast on the flow's layout before the ECO, r51).
+meet it on the flow's own layout before the timing ECO (the worst +0.37 ns
+at slow and +0.14 ns at fast, r51).
 
 **Release 1.1 changes the block's clock insertion, and the chip must
 balance its tree again on the 1.1 views.** Against release 1.0 (sign-off's

@@ -589,7 +589,9 @@ its group, and most paths have wire and logic after the register's output;
 a window against the mean (1.15 ns at slow and 0.50 ns at fast with 1.0's
 spread below the mean counted in, as the plan first had it) is both too
 loose for the earliest launching register and too tight for the rest
-(design review, case 6). The branch script therefore holds each macro to
+(design review, case 6). On the signed-off layout of run r51, 8 of the 13
+macros lie below that first window at slow or fast, and every macro input
+meets hold at sign-off. The branch script therefore holds each macro to
 its own inputs: it reads hold at every input pin of each macro, from the
 registers that really launch into it, at slow and at fast on the tree
 stage's estimate, and the worst pin of each macro must keep an allowance

@@ -146,7 +146,7 @@ database was kept only until later runs overwrote it.
 Rerun after a clean-up
 ----------------------
 
-The SRAM branch's own helper for putting a cell in front of a pin was
+The SRAM branch's own procedure for putting a cell in front of a pin was
 replaced by the trunk's (``trunk_delay_before``), which does the same. The
 third trial's tree stage was run again with it, at eight threads on cores
 0 to 7, and gave the same figures to the picosecond:

@@ -18,6 +18,27 @@ All runs in the scratch folder of r45 to r47, on release 1.0's placement
 (``3_place.odb``), ORFS's ``do-cts`` and ``do-grt`` called directly with
 ``DESIGN_CONFIG=flow/config.mk``; nothing routed in detail.
 
+Before the change: each macro's own hold on r47's tree
+------------------------------------------------------
+
+The per-macro reading was tried first on r47's tree database (three
+buffers in front of each hub) from a scratch script that does what
+``macro_hold_slacks`` in ``flow/sram_clock_branch.tcl`` now does (worst hold
+of each macro's inputs a corner, placement estimate, the SDC's 0.05 ns), in
+6 s at four threads. The nearest macros:
+
+.. code-block:: text
+
+   macro hold: u_rp.u_macro slow 0.674 u_rp.u_macro/A_DIN[18] fast 0.285 u_rp.u_macro/A_DIN[18]
+   macro hold: u_pl.u_macro slow 0.766 u_pl.u_macro/B_DIN[7] fast 0.306 u_pl.u_macro/B_DIN[7]
+   macro hold: u_cp_def.u_macro slow 0.850 u_cp_def.u_macro/B_DIN[21] fast 0.337 u_cp_def.u_macro/B_DIN[27]
+   (the other ten 0.85 to 1.61 ns at slow, 0.34 to 0.59 ns at fast)
+
+So every macro had at least 0.67 ns at slow and 0.29 ns at fast over the
+SDC's uncertainty with those three buffers, against the allowance chosen
+from r39 (0.25 and 0.12 ns); the scratch script is not kept, its reading
+is now the branch script's.
+
 First tree (eight threads, cores 0 to 7)
 ----------------------------------------
 

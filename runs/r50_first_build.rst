@@ -136,5 +136,6 @@ misses on the rounds' chain that this build carries (the ECO's own estimate
 before routing was -0.128 ns there). A full-route ECO of the same layout
 was not run, so the two routes were not compared on one database. The
 release build r51 was already running with the full route when this trial
-ended, so release 1.1 keeps the full route; the incremental route becomes
-the default only in a later build, with its own record.
+ended, so release 1.1 keeps the full route, and so does the flow after it:
+no incrementally routed layout has passed sign-off yet (this one fails on
+the chain it inherited, which says nothing for or against the route).

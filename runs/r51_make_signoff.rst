@@ -188,12 +188,28 @@ average (14 at most; 1.0: 23.2 and 26), 1,273 ``clk`` clock cells
 and 105 delay cells), 7 delay cells, and 205,890 um of ``clk`` clock wire
 (Metal2 32,376, Metal3 70,274, Metal4 31,852, Metal5 71,389 um).
 
+Sign-off's mean latencies at typical: ``clk`` 1.463 ns, ``hclk`` 0.488 ns
+(``clock_arrival_*_typ_1p20V_25C_ns`` in ``report.json``). After the tree
+the longest move of a register to a leaf was 158.0 um
+(``u_ld_def.a_rdata[10]``, ``4_1_cts.log``).
+
+Against the advance window that the plan first derived (1.15 ns at slow and
+0.50 ns at fast against the mean register latency, before r49 replaced it
+by each macro's own hold), 8 of the 13 macros are below: ``DS0``, ``DS1``,
+``EQ0`` to ``EQ3`` and ``PL`` at 0.899 to 0.947 ns at slow (and 0.377 to
+0.417 ns at fast), ``CL`` at 0.496 ns at fast. The seven of channel A are
+also below the derivation's figure for a register at the mean (0.99 ns at
+slow; at fast 0.41 ns, under which ``DS0``, ``DS1``, ``EQ2``, ``EQ3`` and
+``PL`` lie). Their inputs meet hold at sign-off all the same, since the
+derivation counts only clock-to-output after the launching register.
+
 Sign-off of the base, the rest: setup +0.487 ns at slow
 (``u_frame_ctrl.f_height[0]`` to ``u_interp.read_addr_q[0]``), hold
 +0.171 / +0.109 / +0.040 ns at slow / typ / fast, port skew 0.148 ns
 (``clk``) and 0.045 ns (``hclk``) at slow, clock-pin slew at most 121.1 ps
-at typ (limit 150 ps; 1.0: 45.2 ps, with ``buf_16`` leaves), IR drop
-0.296% VDD and 0.280% VSS at 50.17 mW, DRC clean (862 rules), LVS clean
+at typ on ``u_eq0.a_rdata[5]`` (limit 150 ps; 1.0: 45.2 ps, with ``buf_16``
+leaves), IR drop 0.296% VDD and 0.280% VSS at 50.17 mW (revision B's
+report gives the same two lines to the microvolt), DRC clean (862 rules), LVS clean
 with the SRAMs as black boxes, 31,539 timed endpoints. Revision B: setup
 +0.445 ns, hold +0.037 ns, 50.165 mW, 9 standard cells changed.
 
