@@ -32,7 +32,7 @@ of each macro's inputs a corner, placement estimate, the SDC's 0.05 ns), in
    macro hold: u_rp.u_macro slow 0.674 u_rp.u_macro/A_DIN[18] fast 0.285 u_rp.u_macro/A_DIN[18]
    macro hold: u_pl.u_macro slow 0.766 u_pl.u_macro/B_DIN[7] fast 0.306 u_pl.u_macro/B_DIN[7]
    macro hold: u_cp_def.u_macro slow 0.850 u_cp_def.u_macro/B_DIN[21] fast 0.337 u_cp_def.u_macro/B_DIN[27]
-   (the other ten 0.85 to 1.61 ns at slow, 0.34 to 0.59 ns at fast)
+   (the other ten 0.85 to 1.61 ns at slow, 0.36 to 0.59 ns at fast)
 
 So every macro had at least 0.67 ns at slow and 0.29 ns at fast over the
 SDC's uncertainty with those three buffers, against the allowance chosen
