@@ -36,6 +36,15 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# The flow's hold repair keeps a margin at the SRAM inputs for what routing
+# and extraction take from its estimates (release 1.0's SRAM inputs met hold
+# on the estimates and missed it at sign-off, run r39). Sign-off and the
+# hand-off views read only the uncertainty above.
+if {$::flow_sdc && $::clock_tree_built} {
+    source [file join $::env(PELOTAS_FLOW_DIR) macro_clock_pins.tcl]
+    set_clock_uncertainty -hold [expr {0.05 + $::env(PELOTAS_MACRO_HOLD_MARGIN)}] [macro_clock_pins]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -108,6 +108,9 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/sram_clock_detach.tcl
+# hold margin at the SRAM clock pins from the tree stage on (ns), the fast
+# corner's allowance of flow/sram_clock_branch.tcl
+export PELOTAS_MACRO_HOLD_MARGIN = 0.12
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # timing repair, both corners

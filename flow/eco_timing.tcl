@@ -14,21 +14,6 @@ set ::flow_sdc 1
 source $::env(PELOTAS_SDC)
 set_thread_count $::env(NUM_CORES)
 
-# The flow's SDC carries a wider hold uncertainty at the macro clock pins
-# (flow/post_cts.tcl), an allowance for its estimates. The ECO times
-# sign-off's extraction, so those pins get the SDC's 0.05 ns again.
-set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
-            lappend macro_clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-}
-set_clock_uncertainty -hold 0.05 $macro_clock_pins
-utl::report "ECO: hold uncertainty 0.05 ns at [llength $macro_clock_pins] macro clock pins"
-
 # Parasitics come from sign-off's own extraction of the routed database, one
 # SPEF a corner (signoff run --only parasitics, make eco-parasitics): the
 # slow corner's is the nominal extraction with capacitance times 1.12, the

@@ -24,7 +24,7 @@ PLACE_INPUTS     = $(FLOW_CONFIG) flow/set_rc.tcl flow/reset_tree.tcl flow/pin_p
                    flow/place_repair.tcl flow/rebuffer_chains.tcl flow/scan_stitch.tcl \
                    constraints/pelotas_dse.sdc
 CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl constraints/pelotas_dse.sdc \
-                   flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl flow/clock_trunk.tcl
+                   flow/macro_clock_pins.tcl flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl flow/clock_trunk.tcl
 ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl flow/pre_drt.tcl flow/fastroute.tcl flow/set_rc.tcl
 FINAL_INPUTS     = $(FLOW_CONFIG)
 
@@ -133,7 +133,7 @@ final: route $(FLOW_STAMPS)/final.sha
 
 # timing ECO on the routed database, as the flow variant eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pelotas_dse/eco
-$(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelotas_dse.sdc flow/set_rc.tcl))
+$(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelotas_dse.sdc flow/macro_clock_pins.tcl flow/set_rc.tcl))
 
 # sign-off's extraction of the routed base database, one SPEF a corner, which
 # the ECO times against

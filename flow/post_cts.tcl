@@ -9,22 +9,6 @@ source $::env(PELOTAS_SDC)
 clock_trunk_balance
 source $::env(PELOTAS_FLOW_DIR)/sram_clock_branch.tcl
 
-# The flow's hold repair keeps the fast corner's allowance at the macro
-# inputs: their clock pins carry the SDC's 0.05 ns hold uncertainty plus that
-# allowance from here to the route stage (written into the flow's SDC of each
-# later stage). Release 1.0's repair met hold there on its estimates and
-# sign-off still found 24 SRAM inputs short after routing (run r39). This is
-# the flow's own margin: sign-off, the timing ECO on sign-off's extraction
-# (flow/eco_timing.tcl sets these pins back to 0.05 ns) and the hand-off
-# views keep the SDC's.
-set sram_clock_pin_objects {}
-foreach entry $::sram_clock_pins {
-    lappend sram_clock_pin_objects [sta::find_pin [join $entry /]]
-}
-set sram_hold_uncertainty [expr {0.05 + 1e9 * [dict get $::sram_hold_allowance fast]}]
-set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pin_objects
-utl::report [format "Hold uncertainty %.2f ns at %d macro clock pins for the flow's repair" \
-    $sram_hold_uncertainty [llength $sram_clock_pin_objects]]
 source $::env(PELOTAS_FLOW_DIR)/rebuffer_chains.tcl
 
 # registers left on branch nets
@@ -35,8 +19,12 @@ source $::env(PELOTAS_FLOW_DIR)/rebuffer_chains.tcl
 # Liberty fanout limit), r23 found the nearest free leaf 650 um from one
 # register (u_closing.cl_x[8], 153.87 ps at typ, limit 150 ps). Leaves are
 # now built with clusters of 7 (flow/config.mk), so every leaf has a slot,
-# and the longest move is reported.
+# and the longest move is reported. A register whose nearest free leaf is
+# over 200 um away stays where the builder put it, to bound the wire that a
+# move hangs on a sg13g2_buf_4 leaf (r51's 25 moves were 158 um at most).
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set move_limit [expr {200 * $dbu}]
 set leaf_nets {}
 set branch_sinks {}
 foreach net [$block getNets] {
@@ -81,6 +69,10 @@ foreach iterm $branch_sinks {
         }
     }
     if {$best eq ""} continue
+    if {$best_distance > $move_limit} {
+        utl::warn FLW 901 "[[$iterm getInst] getName] stays on its branch net, its nearest free leaf is [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+        continue
+    }
     if {$best_distance > $longest_move} {
         set longest_move $best_distance
         set longest_name [[$iterm getInst] getName]
@@ -90,11 +82,7 @@ foreach iterm $branch_sinks {
     incr moved
 }
 utl::report "Registers moved from branch nets to leaves: $moved of [llength $branch_sinks]"
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 utl::report "Longest move to a leaf driver: [format %.1f [expr {double($longest_move) / $dbu}]] um ($longest_name)"
-if {$longest_move > 200 * $dbu} {
-    utl::warn FLW 901 "post_cts.tcl: a register moved more than 200 um to its leaf"
-}
 estimate_parasitics -placement
 
 # A second pass after removing rebuffer chains leaves setup buffering out,

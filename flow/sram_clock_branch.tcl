@@ -149,8 +149,9 @@ proc leaf_advances {leaves} {
 }
 
 # Hold at each macro's own inputs, worst pin a corner, from the registers
-# that really launch into it (design review, case 6). The slack is read with
-# the SDC's 0.05 ns hold uncertainty, on the placement estimate.
+# that really launch into it (design review, case 6), on the placement
+# estimate. The allowance counts from the SDC's own 0.05 ns of hold
+# uncertainty, so the flow's margin at the macro clock pins is added back.
 proc macro_hold_slacks {leaves} {
     set slacks [dict create]
     foreach leaf $leaves {
@@ -171,7 +172,8 @@ proc macro_hold_slacks {leaves} {
             if {$path eq ""} {
                 utl::error FLW 947 "$inst_name: no hold path to its inputs at the $corner corner."
             }
-            dict set slacks $inst_name $corner [expr {1e-9 * [get_property $path slack]}]
+            set slack [expr {[get_property $path slack] + $::env(PELOTAS_MACRO_HOLD_MARGIN)}]
+            dict set slacks $inst_name $corner [expr {1e-9 * $slack}]
         }
     }
     return $slacks

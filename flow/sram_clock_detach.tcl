@@ -4,23 +4,21 @@
 # the opposite, an early clock, so their clock pins leave the clock net here
 # and flow/sram_clock_branch.tcl gives them a branch of their own after the
 # tree is built.
+source $::env(PELOTAS_FLOW_DIR)/macro_clock_pins.tcl
 set ::sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![regexp {^[AB]_CLK$} $pin]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            utl::error FLW 941 "[$inst getName]/$pin is not connected."
-        }
-        set bterms [$net getBTerms]
-        if {[llength $bterms] != 1 || [[lindex $bterms 0] getName] ne "clk"} {
-            utl::error FLW 942 "[$inst getName]/$pin is on [$net getName], not on the clk port's net."
-        }
-        $iterm disconnect
-        lappend ::sram_clock_pins [list [$inst getName] $pin]
+foreach iterm [macro_clock_iterms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 941 "[$inst getName]/$pin is not connected."
     }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1 || [[lindex $bterms 0] getName] ne "clk"} {
+        utl::error FLW 942 "[$inst getName]/$pin is on [$net getName], not on the clk port's net."
+    }
+    $iterm disconnect
+    lappend ::sram_clock_pins [list [$inst getName] $pin]
 }
 utl::report "SRAM clock pins taken off the clk net: [llength $::sram_clock_pins]"
 

@@ -5,23 +5,23 @@
 #     NUM_CORES=4 PROBE_ODB=5_1_grt.odb PROBE_SDC=5_1_grt.sdc \
 #     RUN_SCRIPT=$PWD/flow/probe/sram_input_hold.tcl RUN_LOG_NAME_STEM=probe_sram_input_hold run
 # The flow's SDC from the tree stage on carries 0.17 ns of hold uncertainty
-# at the macro clock pins (flow/post_cts.tcl). On sign-off's extraction the
-# probe sets them back to the SDC's 0.05 ns, as sign-off times them; on the
-# estimate it leaves the flow's figure, and says which it used.
+# at the macro clock pins (PELOTAS_MACRO_HOLD_MARGIN). On sign-off's
+# extraction the probe sets them back to the SDC's 0.05 ns, as sign-off
+# times them; on the estimate it leaves the flow's figure, and says which it
+# used.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design $::env(PROBE_ODB) $::env(PROBE_SDC)
 set_propagated_clock [all_clocks]
 
+source $::env(PELOTAS_FLOW_DIR)/macro_clock_pins.tcl
+set clock_pins [macro_clock_pins]
 set pins {}
-set clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set name [[$iterm getMTerm] getName]
-        if {[regexp {^[AB]_CLK$} $name]} {
-            lappend clock_pins [sta::find_pin [$inst getName]/$name]
-        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        if {![regexp {^[AB]_CLK$} $name] && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             lappend pins [sta::find_pin [$inst getName]/$name]
         }
     }
