@@ -56,8 +56,22 @@ own-checks:
 	    || failed="$$failed reset_xsim"; \
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	    || failed="$$failed check_floorplan"; \
+	$(MAKE) --no-print-directory fill-density FILLED_GDS=$(FINAL_ODB:.odb=.gds) \
+	    || failed="$$failed fill_density"; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS"
+
+# density figures of a filled GDS and its fill's clearance to the outline
+# (FILLED_GDS names the GDS before fill; the filled one lies beside it)
+FILLED_GDS ?= $(FINAL_ODB:.odb=.gds)
+.PHONY: fill-density test-fill-density
+fill-density:
+	@out=$(dir $(FILLED_GDS))fill_density.txt; \
+	$(FILL_PYTHON) flow/probe/fill_density.py $(FILLED_GDS:6_final.gds=6_filled.gds) > $$out; status=$$?; \
+	cat $$out; exit $$status
+
+test-fill-density:
+	PYTHON_EXE=$(FILL_PYTHON) tests/fill_density/run.sh
 
 # The layout that is signed off, as signoff/pelotas_dse.toml names it: base
 # (the flow's final database) or eco (the timing ECO of make eco). Revision B
@@ -66,7 +80,7 @@ SIGNOFF_LAYOUT := $(shell sed -n 's/^layout *= *"\(.*\)"/\1/p' signoff/pelotas_d
 SIGNOFF_ODB     = $(FLOW_WORK)/results/ihp-sg13g2/pelotas_dse/$(SIGNOFF_LAYOUT)/6_final.odb
 REVB_BASE_ODB  ?= $(SIGNOFF_ODB)
 ifeq ($(SIGNOFF_LAYOUT),eco)
-SIGNOFF_BUILD = eco
+SIGNOFF_BUILD = fill
 else
 SIGNOFF_BUILD = final
 endif
@@ -99,7 +113,7 @@ signoff-base: $(SIGNOFF_BUILD)
 	echo "base: $${verdict:-no verdict in build/signoff/full.log}"; \
 	if [ -n "$$failed" ]; then echo "signoff-base FAIL:$$failed"; exit 1; fi
 
-signoff-revb: revb-eco
+signoff-revb: revb-fill
 	@mkdir -p build/signoff; \
 	failed=""; \
 	signoff run $(REVB_CONFIG) -D copy=$(REVB) -D revb_flow=$(REVB_WORK) -D base_odb=$(REVB_BASE_ODB) \
@@ -107,6 +121,8 @@ signoff-revb: revb-eco
 	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory revb-check || failed="$$failed revb-check"; \
 	$(MAKE) --no-print-directory revb-scan || failed="$$failed revb-scan"; \
+	$(MAKE) --no-print-directory revb-top-check || failed="$$failed revb-top-check"; \
+	$(MAKE) --no-print-directory fill-density FILLED_GDS=$(REVB_RESULTS)/6_final.gds || failed="$$failed fill_density"; \
 	verdict=$$(grep '^SIGNOFF' build/signoff/revb_full.log | tail -n 1); \
 	[ -n "$$verdict" ] || failed="$$failed verdict"; \
 	echo "revb: $${verdict:-no verdict in build/signoff/revb_full.log}"; \

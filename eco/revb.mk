@@ -73,6 +73,36 @@ revb-eco: revb-synth $(REVB_STAMPS)/revb_eco.sha
 	    $(REVB_ORFS) do-6_report do-gds && \
 	    cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/6_final.sdc)
 
+# Fill of the ECO's GDS. The base's fill stays wherever the layout is the
+# base's, TopMetal1 and TopMetal2 everywhere, and Metal1 to Metal5 and Activ
+# are drawn again only in the grid cells around what the ECO changed.
+REVB_FILL_GDS   = $(REVB_RESULTS)/6_filled.gds
+REVB_FILL_CLOCK = $(REVB_RESULTS)/clock_wires.txt
+REVB_BASE_FILL  ?= $(dir $(REVB_BASE_ODB))6_filled.gds
+REVB_BASE_CLOCK ?= $(dir $(REVB_BASE_ODB))clock_wires.txt
+$(eval $(call flow_stamp_rule,$(REVB_STAMPS)/revb_fill.sha,flow/fill.py flow/clock_wires.py))
+.PHONY: revb-fill
+revb-fill: revb-eco $(REVB_STAMPS)/revb_fill.sha
+	@test -r $(REVB_BASE_FILL) -a -r $(REVB_BASE_CLOCK) || { echo "no filled base GDS at $(REVB_BASE_FILL)"; exit 1; }
+	$(call flow_stage,$(REVB_STAMPS)/revb_fill.done,$(REVB_ODB) $(REVB_RESULTS)/6_final.gds $(REVB_BASE_FILL) $(REVB_BASE_CLOCK),\
+	    $(REVB_FILL_GDS) $(REVB_FILL_CLOCK) $(REVB_RESULTS)/fill.txt,,$(REVB_LOCK),\
+	    rm -f $(REVB_FILL_GDS) $(REVB_FILL_CLOCK) $(REVB_RESULTS)/fill.txt && \
+	    openroad -python -no_init -no_splash -exit flow/clock_wires.py $(REVB_ODB) $(REVB_FILL_CLOCK) && \
+	    $(FILL_PYTHON) flow/fill.py --gds $(REVB_RESULTS)/6_final.gds --clock-wires $(REVB_FILL_CLOCK) \
+	        --base $(REVB_BASE_FILL) --base-clock-wires $(REVB_BASE_CLOCK) \
+	        --out $(REVB_FILL_GDS) --report $(REVB_RESULTS)/fill.txt)
+
+# TopVia1 to TopMetal2 with their fill as the base's (sign-off's frozen check
+# reads the databases, which carry no fill)
+.PHONY: revb-top-check test-compare-top-layers
+revb-top-check:
+	$(FILL_PYTHON) scripts/compare_top_layers.py $(REVB_BASE_FILL) $(REVB_FILL_GDS)
+
+# the comparison must fail on a moved fill shape, a lost cut and an unfilled base
+test-compare-top-layers:
+	COMPARE_BASE=$(REVB_BASE_FILL) COMPARE_REVISED=$(REVB_FILL_GDS) PYTHON_EXE=$(FILL_PYTHON) \
+	    tests/compare_top_layers/run.sh
+
 # standard cells added, resized, moved or removed against the base
 revb-check:
 	python3 scripts/eco_cells.py --base $(REVB_BASE_ODB) --eco $(REVB_ODB) --budget $(REVB_BUDGET) \

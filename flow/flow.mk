@@ -146,7 +146,7 @@ $(eval $(call flow_stamp,eco_parasitics,signoff/pelotas_dse.toml signoff/pelotas
 .PHONY: eco-parasitics
 eco-parasitics: final $(FLOW_STAMPS)/eco_parasitics.sha
 	$(call flow_stage,$(FLOW_STAMPS)/eco_parasitics.done,$(FLOW_RESULTS)/6_final.odb,$(ECO_SPEFS),[ ! $(FLOW_RESULTS)/6_final.odb -nt $(firstword $(ECO_SPEFS)) ],$(FLOW_LOCK),\
-	    signoff run signoff/pelotas_dse.toml -D layout=base --only parasitics --out $(ECO_SPEF_OUT) >/dev/null && \
+	    signoff run signoff/pelotas_dse.toml -D layout=base -D gds=6_final.gds --only parasitics --out $(ECO_SPEF_OUT) >/dev/null && \
 	    test -r $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -r $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef)
 
 # the old rule: stamp, base database and slow SPEF not newer than the ECO's GDS
@@ -161,6 +161,23 @@ eco: final eco-parasitics $(FLOW_STAMPS)/eco.sha
 	    cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/ && \
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	    $(ORFS) FLOW_VARIANT=eco do-6_report do-gds)
+
+# Activ and metal fill of the timing ECO's layout, drawn into its GDS alone
+# (specification, Fill). The clock nets' wires come from the database, since
+# the GDS carries no net names.
+FILL_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+FILL_GDS     = $(ECO_RESULTS)/6_filled.gds
+FILL_CLOCK   = $(ECO_RESULTS)/clock_wires.txt
+FILL_REPORT  = $(ECO_RESULTS)/fill.txt
+$(eval $(call flow_stamp,fill,flow/fill.py flow/clock_wires.py))
+.PHONY: fill
+fill: eco $(FLOW_STAMPS)/fill.sha
+	$(call flow_stage,$(FLOW_STAMPS)/fill.done,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds,\
+	    $(FILL_GDS) $(FILL_CLOCK) $(FILL_REPORT),,$(FLOW_LOCK),\
+	    rm -f $(FILL_GDS) $(FILL_CLOCK) $(FILL_REPORT) && \
+	    openroad -python -no_init -no_splash -exit flow/clock_wires.py $(ECO_RESULTS)/6_final.odb $(FILL_CLOCK) && \
+	    $(FILL_PYTHON) flow/fill.py --gds $(ECO_RESULTS)/6_final.gds --clock-wires $(FILL_CLOCK) \
+	        --out $(FILL_GDS) --report $(FILL_REPORT))
 
 # the floorplan check must fail on bad inputs
 test-check-floorplan:

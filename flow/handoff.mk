@@ -4,7 +4,7 @@
 # the flow, so that a hand-off can't rebuild a signed-off layout by accident.
 
 HANDOFF_ODB     ?= build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb
-HANDOFF_GDS     ?= $(HANDOFF_ODB:.odb=.gds)
+HANDOFF_GDS     ?= $(HANDOFF_ODB:6_final.odb=6_filled.gds)
 HANDOFF_REV     ?= base
 HANDOFF_DIR     ?= build/handoff/$(HANDOFF_REV)
 HANDOFF_JOBS    ?= 3

@@ -15,7 +15,7 @@ base_odb = "build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb"
 [files]
 synth = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/1_2_yosys.v"
 odb = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_final.odb"
-gds = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_final.gds"
+gds = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_filled.gds"
 
 # The ECO may add, remove and reroute logic, but never move a cell of the base,
 # touch the outline, the pins or the upper power grid, or change the clock tree
