@@ -3,10 +3,9 @@
 # Runs in the flow variant "eco", on a copy of the base variant's 6_final
 # database, and writes 6_1_fill.odb there, so that the stock final report and
 # GDS steps finish it. It is meant for the last few dozen endpoints that the
-# route stage's repair leaves, on extracted parasitics. By default it routes
-# the whole block again from its guides (about 20 minutes of detailed routing
-# at eight threads in run r31); ECO_ROUTE=incremental routes only the changed
-# nets first (see the route below).
+# route stage's repair leaves, on extracted parasitics. By default only the
+# changed nets are routed again, with the whole block as the fallback (see
+# the route below).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
@@ -149,16 +148,16 @@ proc full_route {} {
         -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1
 }
 
-# ECO_ROUTE selects the detailed route. "full" (the default) routes the whole
-# block again: with only the changed nets ripped up, r24's router (on 1.0's
-# r23 layout) read all guides anyway and ended its first iteration at 29,393
-# violations after 21 minutes, where the full route of r23 had 9,758 after 7
-# minutes and 0 after 86. "incremental" destroys only the changed nets'
-# wires and routes them among the kept ones, for at most
-# ECO_INCREMENTAL_ITERATIONS (default 20) iterations of the router; if that
-# stops with an error (DRT-1231, a pin without access) or leaves violations,
-# the script says so and falls back to the full route.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+# ECO_ROUTE selects the detailed route. "incremental" (the default) destroys
+# only the changed nets' wires and routes them among the kept ones, for at
+# most ECO_INCREMENTAL_ITERATIONS (default 20) iterations of the router; if
+# that stops with an error (DRT-1231, a pin without access) or leaves
+# violations, the script says so and falls back to the full route. On 1.1's
+# layout it ended clean in 450 s and passed sign-off's timing (run r55).
+# "full" routes the whole block again from its guides, as releases 1.0 and
+# 1.1 did, since r24's incremental route on 1.0's r23 layout ended its first
+# iteration at 29,393 violations.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 if {$eco_route ni {full incremental}} {
     utl::error FLW 951 "ECO_ROUTE must be full or incremental, not $eco_route"
 }
