@@ -87,11 +87,14 @@ unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 repair_design_helper
 
 # The nets that repair changes are timed on wire-load estimates until they
-# are routed (EST-0027), so setup keeps a wider margin here than in the flow.
-# Hold takes the flow's 0.05 ns, since the fast corner's SPEF now carries
-# sign-off's 0.88 scaling that the wider 0.08 ns stood in for.
-set ::env(SETUP_SLACK_MARGIN) 0.2
-set ::env(HOLD_SLACK_MARGIN) 0.05
+# are routed (EST-0027), so setup keeps a wider margin here than in the flow,
+# and both margins hold room for the fill that comes after this ECO, which
+# sign-off's extraction does not read. On 1.1's layout, fill taken as grounded
+# metal cost 0.195 ns of setup at slow, moved the mean clk arrival 0.019 ns
+# later at fast and gave hold a little more slack (run r57), so setup keeps
+# 0.2 + 0.2 ns and hold the flow's 0.05 plus 0.02 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.4
+set ::env(HOLD_SLACK_MARGIN) 0.07
 repair_timing_helper -setup
 repair_timing_helper -hold
 
