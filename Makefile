@@ -58,6 +58,8 @@ own-checks:
 	    || failed="$$failed check_floorplan"; \
 	$(MAKE) --no-print-directory fill-density FILLED_GDS=$(FINAL_ODB:.odb=.gds) \
 	    || failed="$$failed fill_density"; \
+	$(MAKE) --no-print-directory fill-timing FILL_TIMING_ODB=$(FINAL_ODB) FILL_TIMING_OUT=build/own/fill_timing \
+	    || failed="$$failed fill_timing"; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS"
 
@@ -72,6 +74,19 @@ fill-density:
 
 test-fill-density:
 	PYTHON_EXE=$(FILL_PYTHON) tests/fill_density/run.sh
+
+# timing of a routed database with and without its GDS's fill, extracted with
+# the fill as grounded metal, where sign-off reads no fill
+FILL_TIMING_ODB ?= $(SIGNOFF_ODB)
+FILL_TIMING_GDS ?= $(FILL_TIMING_ODB:6_final.odb=6_filled.gds)
+FILL_TIMING_OUT ?= build/own/fill_timing
+.PHONY: fill-timing test-fill-timing
+fill-timing:
+	PYTHON_EXE=$(FILL_PYTHON) FILL_JOBS=$(NUM_CORES) scripts/fill_timing.sh $(FILL_TIMING_ODB) $(FILL_TIMING_GDS) $(FILL_TIMING_OUT)
+
+test-fill-timing:
+	PYTHON_EXE=$(FILL_PYTHON) FILL_JOBS=$(NUM_CORES) FILL_ODB=$(FILL_TIMING_ODB) FILL_GDS=$(FILL_TIMING_GDS) \
+	    FILL_OUT=$(FILL_TIMING_OUT) tests/fill_timing/run.sh
 
 # The layout that is signed off, as signoff/pelotas_dse.toml names it: base
 # (the flow's final database) or eco (the timing ECO of make eco). Revision B
@@ -123,6 +138,8 @@ signoff-revb: revb-fill
 	$(MAKE) --no-print-directory revb-scan || failed="$$failed revb-scan"; \
 	$(MAKE) --no-print-directory revb-top-check || failed="$$failed revb-top-check"; \
 	$(MAKE) --no-print-directory fill-density FILLED_GDS=$(REVB_RESULTS)/6_final.gds || failed="$$failed fill_density"; \
+	$(MAKE) --no-print-directory fill-timing FILL_TIMING_ODB=$(REVB_ODB) FILL_TIMING_OUT=build/eco/revb_fill_timing \
+	    || failed="$$failed fill_timing"; \
 	verdict=$$(grep '^SIGNOFF' build/signoff/revb_full.log | tail -n 1); \
 	[ -n "$$verdict" ] || failed="$$failed verdict"; \
 	echo "revb: $${verdict:-no verdict in build/signoff/revb_full.log}"; \

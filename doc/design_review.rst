@@ -261,3 +261,79 @@ allowance of case 7 since r49.
        global-route estimate after the flow's repair (r49) and +0.37 /
        +0.14 ns on sign-off's extraction of the routed layout (r51), a
        loss of 0.14 and 0.03 ns against the allowance of 0.25 and 0.12 ns
+
+Fill plan for release 1.2
+-------------------------
+
+The fill plan for release 1.2 (specification, Fill and Timing with fill) was
+read once against the budgets and the limits before any fill was drawn. The
+reader had the requirements, the plan's fill paragraph, release 1.1 as
+built (README, runs r36 and r51, the integration notes and revision B's
+sign-off configuration), sign-off's help and the kit's fill rules. Nothing
+was run for the reading, which stopped at four faults. All four are fixed
+in the plan and the scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Sign-off's extraction reads no fill. It extracts the database afresh
+       and builds coupling from net wires only, so fill in the database or
+       in the GDS leaves 1.1's figures unchanged (setup +0.487 ns, hold
+       +0.040 ns at fast, clock-pin slew 121.1 ps). At about 1 ps per fF on
+       the ``sg13g2_buf_4`` leaf at typ, 29 fF more on the ``u_eq0`` leaf
+       would break the 150 ps limit unseen, and the hand-off SPEF and
+       Liberty views share the gap.
+     - high
+     - The fill keeps 2 um from clock wires. The fill's effect is measured
+       by an extraction that reads it (``scripts/fill_timing.tcl``), the
+       timing ECO keeps margins for it, the item stands open with a
+       ``tool:`` reason and the integration notes say what the views leave
+       out.
+     - the one-net probe ``flow/probe/fill_extraction.tcl`` and the
+       fill-aware measurement on 1.1's layout (r57); the same measurement
+       on the release build (r58)
+   * - 2
+     - The platform's fill cannot bring Metal2 to 35%. Metal2 needs
+       418,647 um2 more over 3,411,956 um2, the macros' 1,522,722 um2 are
+       obstructed, 2 x 5 um tiles at 1.2 um fill at most half of the
+       464,144 um2 of halos and margins, and the rows' pin landings leave
+       about 8% of 31 um2 boxes clear, so Metal2 would reach about 31%.
+     - high
+     - Fill pieces cut from the free area of each grid cell, 1 to 5 um
+       wide, so that they follow the routing between the pin landings;
+       a density probe on 1.1's GDS before the fill joined the flow.
+     - the kit's density deck and ``flow/probe/fill_density.py`` on 1.1's
+       filled GDS (r57: Metal2 40.1%, windows 35.0 to 46.8%); sign-off's
+       decks with density on both revisions (r58)
+   * - 3
+     - Fill up to the outline breaks the chip's rules beside the block. The
+       chip sees an abstract that obstructs every layer, so its wires come
+       to 0.21 um of the edge on Metal2 to Metal5 and 1.64 um on TopMetal1,
+       against fill-to-metal spacings of 0.42 um and 3.0 um.
+     - medium
+     - Fill kept inside the outline by each layer's fill-to-metal spacing;
+       the integration notes state it.
+     - the edge clearance of ``flow/probe/fill_density.py`` (r57, and an own
+       check of both revisions in r58), which fails on fill closer than
+       the spacing (``tests/fill_density/run.sh``)
+   * - 4
+     - Filling revision B's changed area again breaks its frozen check of
+       TopVia1 to TopMetal2 (wires, vias and fill). Fill drawn again lands
+       on a shifted grid or overlaps the old.
+     - medium
+     - Fill on grids anchored at the origin; revision B's fill stage keeps
+       the base's fill except in the grid cells around its changes, redraws
+       Metal1 to Metal5 and Activ only there, and copies the TopMetal fill.
+       Sign-off's frozen check reads the databases, which carry no fill, so
+       ``scripts/compare_top_layers.py`` holds the two GDS files' TopVia1 to
+       TopMetal2, fill included, to each other.
+     - revision B's sign-off with its frozen check and
+       ``make revb-top-check`` (r58); ``tests/compare_top_layers/run.sh``
+       fails on a moved fill shape, a lost cut and an unfilled base

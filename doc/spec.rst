@@ -718,6 +718,170 @@ resets, the configuration and the closed mask, and which also meets the
 south pins, and is where the clock trunk must cross. Metal5 straps run
 east to west over the macros; the grid is on TopMetal1 and TopMetal2.
 
+Fill
+~~~~
+
+From release 1.2 the block carries its own Activ and metal fill, because the
+kit's density rules are part of its DRC and the LEF abstract obstructs every
+layer, so the chip cannot fill over the block. ``flow/fill.py`` draws the
+fill after the timing ECO, into the GDS alone (datatype 22 of each layer),
+and the database stays as routed and signed off. Sign-off's decks allow
+extra shapes in the GDS's top cell, and its extraction reads no fill in
+either place (see Timing with fill below), so nothing would be gained by
+carrying it in the database. Every fill shape lies in a cell of a grid
+anchored at the die's origin, so the same layout always gets the same fill
+and an ECO can redraw it cell by cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - grid cell and gap (um)
+     - kept from drawn shapes (um)
+     - kept from clock wires (um)
+     - kept inside the outline (um)
+     - also kept off
+   * - Metal1
+     - 5.0, 2.2
+     - 0.42
+     - (no clock wires)
+     - 0.42
+     - the macros
+   * - Metal2
+     - 5.0, 0.6
+     - 0.50
+     - 2.0
+     - 0.42
+     - the macros
+   * - Metal3
+     - 5.0, 1.0
+     - 0.60
+     - 2.0
+     - 0.42
+     - the macros
+   * - Metal4
+     - 5.0, 1.9
+     - 0.60
+     - 2.0
+     - 0.42
+     - the macros
+   * - Metal5
+     - 5.0, 2.75
+     - 0.60
+     - 2.0
+     - 0.42
+     -
+   * - TopMetal1, TopMetal2
+     - 10.0, 3.0
+     - 3.0
+     - (no clock wires)
+     - 3.0
+     -
+   * - Activ
+     - 5.0, 1.0
+     - 1.5 from every cell outline
+     -
+     - 1.1
+     - every cell and macro
+
+Within each grid cell the fill is the free area (die less the drawn shapes,
+pins included, grown by the spacing) cut to the cell and opened by half the
+minimum width, so each piece is 1 to 5 um wide on Metal1 to Metal5 and Activ
+(5 to 10 um on the TopMetal layers), within the kit's fill widths (MFil.a2,
+TM1Fil.a, AFil.a). Pieces follow the routing instead of being fixed tiles,
+because fixed 2 x 5 um tiles at 1.2 um cannot bring Metal2 to 35% in the
+space that the macros (1.52 mm2, obstructed on Metal1 to Metal4) and the
+rows' pin landings leave (design review of the fill plan, case 2). The gaps set each layer
+near 40%, above the 35% minimum with room below the 60% maximum, and keep
+open areas under 70% locally, below the 75% window maximum. Clock wires (the
+nets of signal type CLOCK, read from the database by ``flow/clock_wires.py``)
+keep 2 um of clearance on their own layer, so that their capacitance grows
+little (design review of the fill plan, case 1). Fill stays inside the outline by each
+layer's fill-to-metal spacing, since the chip's wires may run up to the
+abstract's edge (case 3), and so clears the supply pins at the strap ends
+and every signal pin by the same rule. No GatPoly fill is drawn: GatPoly
+meets its only rule, the 15% global minimum, at 17.8% without it, and fill
+on it would add nothing for the rules.
+
+On 1.1's signed-off GDS the fill gives these densities (run r57; worst of
+the 15 windows of 800 um that the kit's deck lays):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - 1.1 unfilled
+     - filled, whole block
+     - filled, windows
+     - rule, whole block and windows
+   * - Activ
+     - 33.5%
+     - 41.4%
+     - 39.3 to 42.5%
+     - 35 to 55%, 25 to 65%
+   * - GatPoly
+     - 17.8%
+     - 17.8% (no fill)
+     - 16.5 to 20.2%
+     - 15% minimum
+   * - Metal1
+     - 29.7%
+     - 39.6%
+     - 39.1 to 39.9%
+     - 35 to 60%, 25 to 75%
+   * - Metal2
+     - 22.7%
+     - 40.1%
+     - 35.0 to 46.8%
+     - 35 to 60%, 25 to 75%
+   * - Metal3
+     - 27.7%
+     - 39.5%
+     - 31.7 to 47.0%
+     - 35 to 60%, 25 to 75%
+   * - Metal4
+     - 23.7%
+     - 42.2%
+     - 35.3 to 46.2%
+     - 35 to 60%, 25 to 75%
+   * - Metal5
+     - 13.7%
+     - 38.3%
+     - 31.8 to 42.3%
+     - 35 to 60%, 25 to 75%
+   * - TopMetal1
+     - 5.6%
+     - 48.4%
+     - 47.7 to 48.7%
+     - 25 to 70%
+   * - TopMetal2
+     - 5.7%
+     - 48.4%
+     - 47.7 to 48.6%
+     - 25 to 70%
+
+The unfilled figures are release 1.0's (r36), except GatPoly's.
+
+Revision B starts from the filled base. Its fill stage keeps the base's fill
+in every grid cell whose neighbourhood the ECO left alone (it checks that
+the fill it would draw there is the base's), redraws Metal1 to Metal5 and
+Activ only in the cells around what the ECO changed, and copies the base's
+TopMetal1 and TopMetal2 fill as it is, stopping if those layers changed. So
+the top layers, which revision B's frozen check covers, keep the base's fill
+exactly (case 4).
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Fill adds capacitance to the nets beside it. Sign-off extracts the database
+with OpenRCX and builds coupling from net wires only, so it reads no fill
+and shows a filled layout's timing as unfilled. The project's own
+measurement (``scripts/fill_timing.tcl``) extracts the same database with
+the fill added as grounded shapes, which overstates floating fill, and times
+it at every corner. Its figures, the margins that the timing ECO keeps for
+fill and what the hand-off views leave out are given with the release
+records (r57, r58).
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -13,7 +13,7 @@ MACRO_PREFIX = "RM_IHPSG13_"
 class Fill:
     """One fill layer: what blocks it and how its shapes are cut."""
 
-    def __init__(self, name, layer, space, clock_space, inset, cell, gap, min_width,
+    def __init__(self, name, layer, space, clock_space, inset, cell, gap, min_width, min_space,
                  macros_block, device=False):
         self.name = name
         self.layer = layer
@@ -23,20 +23,21 @@ class Fill:
         self.cell = cell
         self.gap = gap
         self.min_width = min_width
+        self.min_space = min_space
         self.macros_block = macros_block
         self.device = device
 
 
 # spacings and sizes in um
 LAYERS = [
-    Fill("Metal1", 8, 0.42, None, 0.42, 5.0, 2.2, 1.0, True),
-    Fill("Metal2", 10, 0.50, 2.0, 0.42, 5.0, 0.6, 1.0, True),
-    Fill("Metal3", 30, 0.60, 2.0, 0.42, 5.0, 1.0, 1.0, True),
-    Fill("Metal4", 50, 0.60, 2.0, 0.42, 5.0, 1.9, 1.0, True),
-    Fill("Metal5", 67, 0.60, 2.0, 0.42, 5.0, 2.75, 1.0, False),
-    Fill("TopMetal1", 126, 3.0, None, 3.0, 10.0, 3.0, 5.0, False),
-    Fill("TopMetal2", 134, 3.0, None, 3.0, 10.0, 3.0, 5.0, False),
-    Fill("Activ", 1, 1.5, None, 1.1, 5.0, 1.0, 1.0, True, device=True),
+    Fill("Metal1", 8, 0.42, None, 0.42, 5.0, 2.2, 1.0, 0.42, True),
+    Fill("Metal2", 10, 0.50, 2.0, 0.42, 5.0, 0.6, 1.0, 0.42, True),
+    Fill("Metal3", 30, 0.60, 2.0, 0.42, 5.0, 1.0, 1.0, 0.42, True),
+    Fill("Metal4", 50, 0.60, 2.0, 0.42, 5.0, 1.9, 1.0, 0.42, True),
+    Fill("Metal5", 67, 0.60, 2.0, 0.42, 5.0, 2.75, 1.0, 0.42, False),
+    Fill("TopMetal1", 126, 3.0, None, 3.0, 10.0, 3.0, 5.0, 3.0, False),
+    Fill("TopMetal2", 134, 3.0, None, 3.0, 10.0, 3.0, 5.0, 3.0, False),
+    Fill("Activ", 1, 1.5, None, 1.1, 5.0, 1.0, 1.0, 0.42, True, device=True),
 ]
 
 
@@ -106,7 +107,14 @@ class Block:
         free = kdb.Region(self.die) - blocked
         free = free.sized(-half).sized(half)
         pieces = (free & grid).sized(-half).sized(half)
-        return pieces
+
+        # Pieces that touch at a corner or keep a narrow notch inside one
+        # grid cell break the fill's width or space rule (MFil.a1, MFil.b),
+        # so they are dropped; no rule looks across cells, which are a gap
+        # apart.
+        space = dbu(self.layout, fill.min_space)
+        errors = pieces.width_check(2 * half) + pieces.space_check(space)
+        return pieces.not_interacting(errors.edges())
 
 
 def read_clock(path):
