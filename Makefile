@@ -88,6 +88,17 @@ test-fill-timing:
 	PYTHON_EXE=$(FILL_PYTHON) FILL_JOBS=$(NUM_CORES) FILL_ODB=$(FILL_TIMING_ODB) FILL_GDS=$(FILL_TIMING_GDS) \
 	    FILL_OUT=$(FILL_TIMING_OUT) tests/fill_timing/run.sh
 
+# pictures of a filled GDS: the whole block, an SRAM edge and a channel mouth
+PICTURES_GDS    ?= $(FILL_GDS)
+PICTURES_PREFIX ?= build/pictures/fill
+.PHONY: fill-pictures
+fill-pictures:
+	@mkdir -p $(dir $(PICTURES_PREFIX))
+	$(FILL_PYTHON) scripts/fill_pictures.py $(PICTURES_GDS) --lyp $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    --out $(PICTURES_PREFIX)_layout.png --width 1400 \
+	    --view $(PICTURES_PREFIX)_sram_edge.png 1490 735 1540 770 10,30 \
+	    --view $(PICTURES_PREFIX)_channel_mouth.png 1770 490 1830 530 10,30,50,67
+
 # The layout that is signed off, as signoff/pelotas_dse.toml names it: base
 # (the flow's final database) or eco (the timing ECO of make eco). Revision B
 # starts from the same database.
