@@ -129,3 +129,33 @@ the data paths slow more than the clocks. The clock-pin slew moves by
 1.1 ps, because the clock wires keep 2 um of clearance. The timing ECO now
 keeps 0.2 ns more setup and 0.02 ns more hold (the fast mean shift) for
 the fill (``flow/eco_timing.tcl``). The ``shift`` mode was not measured.
+
+After the mend
+--------------
+
+The timing ECO of ``334d83b`` (the SRAM margin from the SDC, 0.4 / 0.07 ns
+margins, the incremental route) ran on r51's routed base in a scratch
+folder at eight threads (1,105 s with its report and GDS; sign-off's timing
+groups: setup +0.447 ns, hold +0.048 ns), and ``flow/fill.py`` of
+``334d83b`` filled its GDS (71 s). Sign-off's DRC with density on that
+layout, ``-j 7``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2074 s
+
+and ``scripts/fill_timing.sh`` on it:
+
+.. code-block:: text
+
+   setup slack, slow                  >= 0         0.4473    0.2678   -0.1795  PASS
+   hold slack, slow                   >= 0         0.1663    0.1647   -0.0016  PASS
+   hold slack, fast                   >= 0         0.0483    0.0498   +0.0015  PASS
+   hold slack, typ                    >= 0         0.0979    0.0959   -0.0020  PASS
+   clk clock-pin slew, typ            <= 0.150     0.1222    0.1234   +0.0012  PASS
+   clk register latency mean, slow    <= 2.5       2.2789    2.3281   +0.0492  PASS
+   clk register latency mean, fast    <= 1.4       0.9978    1.0163   +0.0185  PASS
+   FILL TIMING PASS
+
+On this layout hold moves by 2 ps or less either way with the fill, so the
+0.02 ns that the ECO keeps for it covers the change ten times over.
