@@ -547,3 +547,43 @@ noted; WNS and TNS in ns.
      -
      -
      -
+   * - r55
+     - ``d50c098``
+     - incremental ECO route on r51's routed base (scratch, six threads): 0 violations after 450 s, sign-off's timing groups pass; the incremental route becomes the ECO's default
+     - +0.447
+     - 0
+     - +0.048
+     -
+     -
+     -
+     - ``r55_incremental_eco.rst``
+   * - r56
+     - ``4104c91``
+     - tree stage on r51's placement after the SRAM margin moved into the SDC: ``4_cts.odb`` bit-identical to r51's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r56_tree_identity.rst``
+   * - r57
+     - ``8a9763f``, ``334d83b``
+     - fill on 1.1's layout: the kit's density deck passes, LVS passes, the extra rules' fill width and space markers (1,556 on Metal2) mended; sign-off's extraction reads no fill; fill as grounded metal costs 0.195 ns of setup; after the mend DRC with density passes on the new ECO's filled layout
+     - +0.447
+     - 0
+     - +0.048
+     -
+     - 0 after the mend
+     -
+     - ``r57_fill_probe.rst``
+   * - r59
+     - ``f176a40``
+     - CI from a clean clone (``.ci/run`` under ``env -i`` with only PATH, FLOW_HOME, PDK_ROOT, PDK and PYTHON_EXE, HOME empty, cores 8-14): exit 0 in 1,325 s; function 4 passed, early 3 passed (lock N/A outside the workspace), check_floorplan all items passed (56.19%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
