@@ -79,10 +79,12 @@ on the release build (r58).
 What sign-off's extraction reads
 --------------------------------
 
-``flow/probe/fill_extraction.sh`` puts 5 um squares 0.42 um beside every
-segment of one net, ``sram_clk_leaf_u_eq0_net`` (the leaf that clocks
-``u_eq0``), as odb fill objects, as special wires of a floating net of
-type ``GROUND``, or not at all, and extracts each database as sign-off's
+``flow/probe/fill_extraction.sh`` puts 5 um squares 0.42 um beside the
+segments of one net, ``sram_clk_leaf_u_eq0_net`` (the ``sg13g2_buf_4`` leaf
+that clocks ``u_eq0``), wherever no other shape is in the way (two of the 26
+places on this net, both on Metal3 below its Metal3 segment), as odb fill
+objects, as special wires of a floating net of type ``GROUND``, or not at
+all, and extracts each database as sign-off's
 script does (OpenRCX with the kit's rules and sign-off's cut resistances).
 It then runs sign-off's own parasitics group on the database with the fill
 objects:
@@ -95,7 +97,10 @@ objects:
      none.spef                                10.313
      signoff/parasitics/typ_1p20V_25C.spef    10.313
 
-Fill objects are not read, by the probe's extraction or by sign-off's, and
+The SPEF with fill objects is the reference's byte for byte apart from its
+header, and so is sign-off's (whose own database export kept the two fill
+objects, ``FILLS 2``); the two special wires add 0.197 fF to each of two
+nodes. Fill objects are not read, by the probe's extraction or by sign-off's, and
 fill in the GDS alone is never seen by an extraction of the database.
 Special wires are read, as grounded metal. So sign-off judges a filled
 layout's timing as if it were unfilled, which ``signoff/pending`` records

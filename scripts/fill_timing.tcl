@@ -101,10 +101,17 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "fill_timing: cannot read report_parasitic_annotation"
 }
 
+# worst slacks
+# With no constrained path the timer answers 1e30, which would pass any limit.
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+if {abs($setup_slack) > 1e6 || abs($hold_slack) > 1e6} {
+    error "fill_timing: no constrained path, setup $setup_slack, hold $hold_slack"
+}
 set figures [open $::env(FILL_FIGURES) w]
 puts $figures "unannotated_drivers $unannotated"
-puts $figures "setup_slack [format %.4f [worst_slack -max]]"
-puts $figures "hold_slack [format %.4f [worst_slack -min]]"
+puts $figures "setup_slack [format %.4f $setup_slack]"
+puts $figures "hold_slack [format %.4f $hold_slack]"
 
 # clk sinks
 # Slew at every register clock pin that clk reaches, SRAM A_CLK and B_CLK

@@ -37,7 +37,7 @@ mkdir -p "$variant/fill_objects" "$variant/base"
 cp "$out/fill.odb" "$variant/fill_objects/6_final.odb"
 ln -sf "$(dirname "$odb")/6_final.gds" "$variant/fill_objects/6_final.gds"
 ln -sf "$results/base/1_2_yosys.v" "$variant/base/1_2_yosys.v"
-signoff run signoff/pelotas_dse.toml -D flow="$out/flow" -D layout=fill_objects --only parasitics -j 1 \
+signoff run signoff/pelotas_dse.toml -D flow="$out/flow" -D layout=fill_objects -D gds=6_final.gds --only parasitics -j 1 \
     --out "$out/signoff" >"$out/signoff.log" 2>&1 || { echo "fill_extraction: signoff failed, see $out/signoff.log"; exit 1; }
 
 # the net's total capacitance
