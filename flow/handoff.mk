@@ -3,7 +3,7 @@
 # Both targets read whatever final database HANDOFF_ODB names and never start
 # the flow, so that a hand-off can't rebuild a signed-off layout by accident.
 
-HANDOFF_ODB     ?= build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb
+HANDOFF_ODB     ?= $(SIGNOFF_ODB)
 HANDOFF_GDS     ?= $(HANDOFF_ODB:6_final.odb=6_filled.gds)
 HANDOFF_REV     ?= base
 HANDOFF_DIR     ?= build/handoff/$(HANDOFF_REV)
