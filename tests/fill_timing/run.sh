@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# scripts/fill_timing.sh must pass on the real inputs and fail on a missing GDS, a tightened limit and a cut figure
+# scripts/fill_timing.sh must pass on the real inputs and fail on a missing GDS, a tightened limit, a cut figure
+# and a design with no constrained path
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -46,5 +47,17 @@ mkdir -p "$scratch/cut"
 cp "$out"/inputs.md5 "$out"/boxes.log "$out"/figures_*.txt "$scratch/cut/" 2>/dev/null
 sed -i 's/^setup_slack .*/setup_slack/' "$scratch/cut/figures_filled_slow.txt" 2>/dev/null
 expect cut_figure 1 "^unparsed: .*figures_filled_slow.txt:" scripts/fill_timing.sh "$odb" "$gds" "$scratch/cut"
+
+# no constrained path: the timer's answer for an unconstrained design (1e30)
+# must not pass any limit; worst_slack is replaced for this one session
+cat >"$scratch/unconstrained.tcl" <<'TCL'
+rename worst_slack sta_worst_slack
+proc worst_slack {args} { return 1e30 }
+source scripts/fill_timing.tcl
+TCL
+expect no_constrained_path 1 "fill_timing: no constrained path" \
+    env FILL_STEP=time FILL_ODB="$odb" FILL_CORNER=slow FILL_SPEF="$out/bare_slow.spef" \
+    FILL_FIGURES="$scratch/unconstrained_figures.txt" \
+    openroad -no_splash -no_init -threads 1 -exit "$scratch/unconstrained.tcl"
 
 exit $((failures > 0))
