@@ -298,7 +298,7 @@ in the plan and the scripts.
        out.
      - the one-net probe ``flow/probe/fill_extraction.tcl`` and the
        fill-aware measurement on 1.1's layout (r57); the same measurement
-       on the release build (r58)
+       on the release build (r60)
    * - 2
      - The platform's fill cannot bring Metal2 to 35%. Metal2 needs
        418,647 um2 more over 3,411,956 um2, the macros' 1,522,722 um2 are
@@ -311,7 +311,7 @@ in the plan and the scripts.
        a density probe on 1.1's GDS before the fill joined the flow.
      - the kit's density deck and ``flow/probe/fill_density.py`` on 1.1's
        filled GDS (r57: Metal2 40.1%, windows 35.0 to 46.8%); sign-off's
-       decks with density on both revisions (r58)
+       decks with density on both revisions (r60)
    * - 3
      - Fill up to the outline breaks the chip's rules beside the block. The
        chip sees an abstract that obstructs every layer, so its wires come
@@ -321,7 +321,7 @@ in the plan and the scripts.
      - Fill kept inside the outline by each layer's fill-to-metal spacing;
        the integration notes state it.
      - the edge clearance of ``flow/probe/fill_density.py`` (r57, and an own
-       check of both revisions in r58), which fails on fill closer than
+       check of both revisions in r60), which fails on fill closer than
        the spacing (``tests/fill_density/run.sh``)
    * - 4
      - Filling revision B's changed area again breaks its frozen check of
@@ -335,5 +335,5 @@ in the plan and the scripts.
        ``scripts/compare_top_layers.py`` holds the two GDS files' TopVia1 to
        TopMetal2, fill included, to each other.
      - revision B's sign-off with its frozen check and
-       ``make revb-top-check`` (r58); ``tests/compare_top_layers/run.sh``
+       ``make revb-top-check`` (r60); ``tests/compare_top_layers/run.sh``
        fails on a moved fill shape, a lost cut and an unfilled base

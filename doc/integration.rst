@@ -37,10 +37,58 @@ only its own domain, so they may come in any order. The minimum lengths are
 Both clocks are distributed inside the block by its own trees, so the chip
 delivers each to its port only. The port budgets below count from the mean
 clock arrival at the block's registers, which the chip's tree must allow
-for. In sign-off's report of release 1.1 (run r51) the ``clk`` registers are
-reached 2.282 ns after the port at slow on average (2.161 to 2.502 ns),
-1.463 ns at typical and 1.000 ns at fast (0.941 to 1.109 ns), the ``hclk``
-registers 0.771 ns at slow, 0.488 ns at typical and 0.327 ns at fast.
+for. Sign-off's mean arrivals after the port, by release (runs r34, r51 and
+r60):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - ``clk``, slow
+     - 4.097 ns
+     - 2.282 ns
+     - 2.279 ns
+   * - ``clk``, typical
+     - 2.622 ns
+     - 1.463 ns
+     - 1.461 ns
+   * - ``clk``, fast
+     - 1.806 ns
+     - 1.000 ns
+     - 0.998 ns
+   * - ``hclk``, slow
+     - 0.983 ns
+     - 0.771 ns
+     - 0.771 ns
+   * - ``hclk``, typical
+     - 0.630 ns
+     - 0.488 ns
+     - 0.488 ns
+   * - ``hclk``, fast
+     - 0.435 ns
+     - 0.327 ns
+     - 0.328 ns
+
+Release 1.2 keeps 1.1's trees, so its arrivals are 1.1's within 3 ps, and
+the chip's tree balanced on 1.1's views stays balanced. Against 1.1's
+views (``make compare-arcs``, run r61) the base's 627 arc tables are the
+same arcs, the clock-tree path delays to the outputs move by 16 ps or less
+and the ``clk`` outputs by -0.073 to +0.028 ns at slow. The timing ECO's
+50 hold buffers (1.1: 11) lengthen some input paths: the ``hclk`` inputs
+need up to 0.62 ns more setup and up to 0.60 ns less hold at slow (0.25
+and 0.25 ns at fast), inside their 8.3 ns budget, and the ``clk`` inputs
+between 0.14 ns less and 0.05 ns more setup and up to 0.10 ns more hold at
+slow. The 1.1 views of this comparison were built again from ``v1.1``'s
+flow (run r61); their slow-corner summary, the least and greatest value of
+each kind of arc and clock, is the one that r52 gave for 1.1's hand-off
+views. In 1.1 the ``hclk`` registers came 0.21 ns earlier at slow, 0.14 ns at typical
+and 0.11 ns at fast than in 1.0 (the ``hclk`` tree was built again with the
+floorplan's new ``clk`` trunk; the cause of the shift was not traced), so a
+chip balanced on 1.0's views must rebalance ``hclk`` as well. These are sign-off's
+figures, without the fill's capacitance (Fill, below).
 
 The ``clk`` tree (Pelotas-DSE block specification, Clock plan for release
 1.1) has a trunk from a root buffer by the port up the east column to a
@@ -108,6 +156,49 @@ on Metal3. AHB-Lite, clocks, resets and test pins are on the south edge, east
 of the ``RP`` macro. Signals use Metal2 to Metal5. Every pin with its edge,
 layer and position is listed in the pin table (Pelotas-DSE pins), which
 ``make pin-table`` generates from the final database.
+
+Fill
+----
+
+From release 1.2 the block's GDS carries its own Activ fill and metal fill
+on Metal1 to Metal5, TopMetal1 and TopMetal2 (datatype 22), and passes the
+kit's density rules on its own (Pelotas-DSE block specification, Fill).
+The chip must not fill over the block. Its LEF abstract obstructs every
+layer, so a chip's fill step that honours obstructions leaves it alone.
+Fill stays inside the outline by each layer's fill-to-metal spacing, 0.42 um
+on Metal1 to Metal5, 3.0 um on TopMetal1 and TopMetal2 and 1.1 um for Activ,
+so the chip's wires and fill may run up to the abstract's edge. Revision B
+carries the base's fill, redrawn on Metal1 to Metal5 only around its
+changes, with the TopMetal fill exactly the base's.
+
+The fill is floating metal and adds capacitance that the hand-off SPEF and
+timing models do not hold, because they are extracted from the database,
+which has no fill, as sign-off extracts it. The project's own measurement
+with the fill as grounded metal, an upper bound (``make fill-timing``, run
+r60), gives the change on the signed-off layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without fill (the views)
+     - with fill, grounded
+   * - setup slack at slow
+     - +0.447 ns
+     - +0.268 ns
+   * - hold slack at fast
+     - +0.048 ns
+     - +0.050 ns
+   * - ``clk`` mean arrival, slow / fast
+     - 2.279 / 0.998 ns
+     - 2.328 / 1.016 ns
+   * - worst ``clk`` clock-pin slew at typical
+     - 122.2 ps
+     - 123.4 ps
+
+A chip that times the block flat with the hand-off SPEF should allow the
+block's ``clk`` insertion up to 0.05 ns later at slow and 0.02 ns at fast
+than the views give, and inside the block up to 0.18 ns less setup slack.
 
 Supplies
 --------
@@ -180,7 +271,7 @@ ECO database. The views of one final database are built with::
 
 The signed-off base layout is the timing ECO's (flow variant ``eco``), and
 revision B's is the functional ECO on it. ``HANDOFF_ODB`` defaults to the
-route stage's final database (flow variant ``base``), and the GDS is taken
+signed-off base database, and the filled GDS (``6_filled.gds``) is taken
 from beside it. The target never starts the flow. It writes into
 ``build/handoff/<HANDOFF_REV>/``, runs ``HANDOFF_JOBS`` OpenROAD sessions at a
 time (3 by default), one thread each, and fails if any session fails. Each
@@ -195,7 +286,7 @@ committed.
    * - file
      - contents
    * - ``pelotas_dse.gds``
-     - the layout, a copy of the flow's GDS
+     - the layout with its fill, a copy of the filled GDS (``6_filled.gds``)
    * - ``pelotas_dse.lef``
      - abstract: outline, pins, and an obstruction on every layer from Metal1
        to TopMetal2 over all of the block but a 10.7 um strip along the north
@@ -380,18 +471,14 @@ at run time.
 Known limits
 ------------
 
-- Release 1.1's revisions were signed off on the layouts of run r51, built
-  from a clean checkout of ``3b7773f``; release 1.0's (runs r31 and r32,
-  rebuilt identically in r34) stay buildable from the tag ``v1.0``.
+- Release 1.2's revisions were signed off on the layouts of run r60, built
+  from a clean checkout of ``7205e00``; releases 1.0 and 1.1 stay buildable
+  from the tags ``v1.0`` and ``v1.1``.
 - The static IR figures depend on the chip feeding the TopMetal2 strap
   ends on both the west and the east edge (Supplies).
-- The block has no Activ, GatPoly or metal fill. Sign-off's DRC leaves out
-  the kit's density rules; run alone on release 1.0's r31 GDS (run r36; not
-  rerun on 1.1) they fail on
-  every layer but GatPoly (Activ 33.52% against 35%, Metal1 to Metal5 13.7%
-  to 29.7% against 35%, TopMetal1 and TopMetal2 about 5.6% against 25%).
-  The chip's fill must be drawn over the block's GDS, since its LEF
-  abstract obstructs every layer.
+- Sign-off reads no fill in its extraction, so the filled layout's timing
+  is signed off on the layout before fill, and the fill's effect stands on
+  the project's own measurement (Fill). ``signoff/pending`` lists it.
 - The labeler handles defect regions within its chain limit
   (Pelotas-DSE block specification, Chain limit).
 

@@ -803,14 +803,15 @@ and every signal pin by the same rule. No GatPoly fill is drawn: GatPoly
 meets its only rule, the 15% global minimum, at 17.8% without it, and fill
 on it would add nothing for the rules.
 
-On 1.1's signed-off GDS the fill gives these densities (run r57; worst of
-the 15 windows of 800 um that the kit's deck lays):
+On release 1.2's base layout the fill gives these densities (run r60, the
+own check ``make fill-density``; worst of the 15 windows of 800 um that the
+kit's deck lays), and sign-off's decks pass the kit's density rules:
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - 1.1 unfilled
+     - unfilled
      - filled, whole block
      - filled, windows
      - rule, whole block and windows
@@ -831,13 +832,13 @@ the 15 windows of 800 um that the kit's deck lays):
      - 35 to 60%, 25 to 75%
    * - Metal2
      - 22.7%
-     - 40.1%
-     - 35.0 to 46.8%
+     - 39.8%
+     - 34.5 to 46.6%
      - 35 to 60%, 25 to 75%
    * - Metal3
      - 27.7%
      - 39.5%
-     - 31.7 to 47.0%
+     - 31.6 to 47.0%
      - 35 to 60%, 25 to 75%
    * - Metal4
      - 23.7%
@@ -846,8 +847,8 @@ the 15 windows of 800 um that the kit's deck lays):
      - 35 to 60%, 25 to 75%
    * - Metal5
      - 13.7%
-     - 38.3%
-     - 31.8 to 42.3%
+     - 38.2%
+     - 31.7 to 42.3%
      - 35 to 60%, 25 to 75%
    * - TopMetal1
      - 5.6%
@@ -860,7 +861,9 @@ the 15 windows of 800 um that the kit's deck lays):
      - 47.7 to 48.6%
      - 25 to 70%
 
-The unfilled figures are release 1.0's (r36), except GatPoly's.
+The unfilled figures are release 1.0's (r36), except GatPoly's. The pieces
+that would break the fill's width or space rules are dropped (r57), which
+costs Metal2 about 0.3%.
 
 Revision B starts from the filled base. Its fill stage keeps the base's fill
 in every grid cell whose neighbourhood the ECO left alone (it checks that
@@ -875,12 +878,45 @@ Timing with fill
 
 Fill adds capacitance to the nets beside it. Sign-off extracts the database
 with OpenRCX and builds coupling from net wires only, so it reads no fill
-and shows a filled layout's timing as unfilled. The project's own
-measurement (``scripts/fill_timing.tcl``) extracts the same database with
-the fill added as grounded shapes, which overstates floating fill, and times
-it at every corner. Its figures, the margins that the timing ECO keeps for
-fill and what the hand-off views leave out are given with the release
-records (r57, r58).
+and shows a filled layout's timing as unfilled (the one-net probe of r57:
+fill objects beside the ``u_eq0`` SRAM clock leaf leave its 10.313 fF
+unchanged, in the probe's extraction and in sign-off's). The project's own
+measurement (``scripts/fill_timing.sh``) extracts the same database with the
+fill added as special wires of a grounded net, which the extraction does
+read (10.707 fF on that leaf), and times both at every corner in mode
+``func``. Grounded fill overstates floating fill, so its changes are upper
+bounds. On release 1.2's base layout (run r60):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without fill
+     - with fill
+     - target
+   * - setup slack at slow
+     - +0.447 ns
+     - +0.268 ns
+     - >= 0
+   * - hold slack at slow / typical / fast
+     - +0.166 / +0.098 / +0.048 ns
+     - +0.165 / +0.096 / +0.050 ns
+     - >= 0
+   * - worst ``clk`` clock-pin slew at typical
+     - 122.2 ps
+     - 123.4 ps
+     - at most 150 ps
+   * - ``clk`` mean latency at slow / fast
+     - 2.279 / 0.998 ns
+     - 2.328 / 1.016 ns
+     - at most 2.5 / 1.4 ns
+
+The timing ECO runs before the fill and keeps room for it: its setup
+margin is 0.4 ns (0.2 ns for its wire-load estimates and 0.2 ns for the
+fill's 0.195 ns on 1.1's layout, r57) and its hold margin 0.07 ns (the
+flow's 0.05 ns and 0.02 ns for the fill's shift of the mean ``clk``
+arrival at fast). Clock wires keep 2 um of clearance from fill, so the
+clock-pin slew moves by about 1 ps.
 
 RTL freeze
 ~~~~~~~~~~
