@@ -252,8 +252,20 @@ sign-off, from 04:32 to 05:41 UTC:
 
 Revision B's densities are the base's within 0.03 points (Metal2 39.84%,
 windows 34.51 to 46.59%). The fill costs revision B's worst setup path
-0.237 ns against the base's 0.180 ns: another path is worst once the
-fill's load is added (+0.170 ns left). Which path that is was not read.
+0.237 ns against the base's 0.180 ns. ``report_checks`` at slow on the
+measurement's own SPEFs (a session that sources ``scripts/fill_timing.tcl``
+with ``FILL_STEP=time`` and then reports the worst path of each group)
+names the same ``clk`` endpoint with and without fill in each revision:
+
+.. code-block:: text
+
+   base        u_interp.read_addr_q[0]$_DFFE_PN0P_/D    slack 0.45 without fill, 0.27 with
+   revision B  u_labeler.run_data[7]$_SDFFCE_PN0P_/D    slack 0.41 without fill, 0.17 with
+
+So revision B's worst path ends in the labeler, the unit that revision B
+changes (whether the ECO's nine cells lie on it was not read), and the
+fill loads it more than the base's worst path; why its nets gain more from
+the fill was not traced.
 
 .. image:: r60_revb_filled_layout.png
    :width: 480
