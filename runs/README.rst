@@ -577,9 +577,69 @@ noted; WNS and TNS in ns.
      - 0 after the mend
      -
      - ``r57_fill_probe.rst``
+   * - r58
+     - ``334d83b``
+     - release 1.2 build (``make signoff RECORD=--record``, clean clone): cut off by the machine's shutdown during revision B's sign-off; its build, log and results were lost, nothing of it is committed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r58_make_signoff.rst``
    * - r59
      - ``f176a40``
      - CI from a clean clone (``.ci/run`` under ``env -i`` with only PATH, FLOW_HOME, PDK_ROOT, PDK and PYTHON_EXE, HOME empty, cores 8-14): exit 0 in 1,325 s; function 4 passed, early 3 passed (lock N/A outside the workspace), check_floorplan all items passed (56.19%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r60
+     - ``7205e00``
+     - release 1.2: one ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone, exit 0 in 3 h 2 min: SIGNOFF PASS for both configurations (29 and 30 passed) with the kit's density rules, own checks PASS; fill-aware own timing PASS (setup +0.268 ns base, +0.170 ns revision B)
+     - +0.447
+     - 0
+     - +0.048
+     -
+     - 0
+     - 887,174 um2 cells
+     - ``r60_make_signoff.rst``
+   * - r61
+     - ``3b7773f``, ``7205e00``
+     - 1.1's views built again from its flow; 1.2's hand-off views of both revisions, check-views PASS; port arcs against 1.1: the same 627 arc tables, insertion to outputs within 22 ps, ``hclk`` inputs up to 0.62 ns more setup at slow
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r61_handoff_views.rst``
+   * - r62
+     - ``7205e00``
+     - ``make release NUM_CORES=14`` on r60's build, nothing rebuilt, exit 0 in 47 min 45 s: SIGNOFF PASS with ``--release`` for both configurations (30 and 31 passed, record and goals pass), own checks PASS
+     - +0.447
+     - 0
+     - +0.048
+     -
+     - 0
+     -
+     - ``r62_release.rst``
+   * - r63
+     - ``7205e00``
+     - one-net fill probe on r60's layout with signoff 1.6d: sign-off's extraction still reads no fill (9.950 fF with and without fill objects)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r63_fill_probe_again.rst``
+   * - r64
+     - ``7205e00``
+     - CI from a clean clone (``.ci/run`` under ``env -i`` with only PATH, FLOW_HOME, PDK_ROOT, PDK and PYTHON_EXE, HOME empty, cores 8-14): exit 0 in 1,145 s; function 5 passed (lock compared), early 4 passed, placement N/A, check_floorplan all items passed
      -
      -
      -
