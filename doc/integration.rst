@@ -37,8 +37,9 @@ only its own domain, so they may come in any order. The minimum lengths are
 Both clocks are distributed inside the block by its own trees, so the chip
 delivers each to its port only. The port budgets below count from the mean
 clock arrival at the block's registers, which the chip's tree must allow
-for. Sign-off's mean arrivals after the port, by release (runs r34, r51 and
-r60):
+for. Sign-off's mean arrivals after the port, by release (runs r31, which
+r34 rebuilt identically, r51, and r60 with r62's report items for 1.2's
+typical and fast ``hclk`` and typical ``clk``):
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,8 @@ same arcs, the clock-tree path delays to the outputs move by 16 ps or less
 and the ``clk`` outputs by -0.073 to +0.028 ns at slow. The timing ECO's
 50 hold buffers (1.1: 11) lengthen some input paths: the ``hclk`` inputs
 need up to 0.62 ns more setup and up to 0.60 ns less hold at slow (0.25
-and 0.25 ns at fast), inside their 8.3 ns budget, and the ``clk`` inputs
+and 0.25 ns at fast; the greatest ``hclk`` setup arc is then 4.52 ns at
+slow, against the 16.666 ns ``hclk`` period), and the ``clk`` inputs
 between 0.14 ns less and 0.05 ns more setup and up to 0.10 ns more hold at
 slow. The 1.1 views of this comparison were built again from ``v1.1``'s
 flow (run r61); their slow-corner summary, the least and greatest value of
@@ -198,7 +200,8 @@ r60), gives the change on the signed-off layout:
 
 A chip that times the block flat with the hand-off SPEF should allow the
 block's ``clk`` insertion up to 0.05 ns later at slow and 0.02 ns at fast
-than the views give, and inside the block up to 0.18 ns less setup slack.
+than the views give, and inside the block up to 0.18 ns less setup slack
+(0.24 ns on revision B, r60).
 
 Supplies
 --------

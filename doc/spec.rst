@@ -915,8 +915,8 @@ The timing ECO runs before the fill and keeps room for it: its setup
 margin is 0.4 ns (0.2 ns for its wire-load estimates and 0.2 ns for the
 fill's 0.195 ns on 1.1's layout, r57) and its hold margin 0.07 ns (the
 flow's 0.05 ns and 0.02 ns for the fill's shift of the mean ``clk``
-arrival at fast). Clock wires keep 2 um of clearance from fill, so the
-clock-pin slew moves by about 1 ps.
+arrival at fast). Clock wires keep 2 um of clearance from fill; with it
+the worst clock-pin slew moved by 1.2 ps (r60).
 
 RTL freeze
 ~~~~~~~~~~

@@ -647,3 +647,13 @@ noted; WNS and TNS in ns.
      -
      -
      -
+   * - r65
+     - ``e3fa6cf``
+     - ``tests/fill_timing/run.sh`` with its new no-path case on r60's build: all five cases pass; with the 1e30 check disabled in a scratch copy, the no-path case fails (exit 0 where 1 is expected)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r65_fill_timing_test.rst``

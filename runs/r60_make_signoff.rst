@@ -136,10 +136,10 @@ measurement below stands in.
      - 122.2 ps
    * - ``clk`` mean arrival, slow / typ / fast
      - 2.282 / 1.463 / 1.000 ns
-     - 2.279 / 1.461 / 0.998 ns
+     - 2.279 / 1.461 / 0.998 ns (typ from r62's items)
    * - ``hclk`` mean arrival, slow / typ / fast
      - 0.771 / 0.488 / 0.327 ns
-     - 0.771 / 0.488 / 0.328 ns
+     - 0.771 / 0.488 / 0.328 ns (r62's items)
    * - port skew
      - 0.148 ns
      - 0.150 ns
@@ -154,15 +154,31 @@ measurement below stands in.
      - 887,174 um2
 
 Setup moves from +0.487 to +0.447 ns with the incremental route, as in r55
-on the same edits. The own checks' fill figures:
+on the same edits. The figures above are those of this run's log and
+``report.json`` figures; the per-clock arrivals at typ and fast for
+``hclk`` and at typ for ``clk`` are items, which ``make release`` (r62)
+later overwrote in the same folder on the same build, so they are quoted
+from r62's report. The own checks' figures (``check_floorplan``, fill
+density and clearance, fill-aware timing):
 
 .. code-block:: text
 
+   utilization        PASS  56.24 % (56 +/- 1), cells 801455 um2 over rows 1425090 um2
+   outline_ratio      PASS  1.500 (1.5 +/- 0.02), die 2262.24 x 1508.22 um
+   scan_chains        PASS  9 chains, lengths 796 (clk), 796 (clk), 796 (clk), 796 (clk), 796 (clk), 796 (clk), 796 (clk), 796 (clk), 314 (hclk), every SCE on scan_en
+   routing_layers     PASS  Metal2 to Metal5 in config.mk (Metal2 to Metal5 planned)
+   check_floorplan: all items passed
+
    layer        block          rule  worst low worst high          rule  fill to edge
    Activ       41.38%     35 to 55%     39.28%     42.47%     25 to 65%       1.10 um
+   GatPoly     17.77%       15% min     16.46%     20.16%          none       no fill
+   Metal1      39.58%     35 to 60%     39.05%     39.87%     25 to 75%       0.42 um
    Metal2      39.84%     35 to 60%     34.52%     46.60%     25 to 75%       0.42 um
+   Metal3      39.49%     35 to 60%     31.64%     46.96%     25 to 75%       0.42 um
+   Metal4      42.16%     35 to 60%     35.26%     46.23%     25 to 75%       0.42 um
    Metal5      38.24%     35 to 60%     31.70%     42.29%     25 to 75%       0.42 um
    TopMetal1   48.35%     25 to 70%     47.74%     48.71%          none       3.00 um
+   TopMetal2   48.39%     25 to 70%     47.73%     48.64%          none       3.00 um
 
    figure                             limit       without      with    change  verdict
    setup slack, slow                  >= 0         0.4473    0.2678   -0.1795  PASS

@@ -44,5 +44,30 @@ fill) did not stop the release: nothing fails under it, and the filled
 layout's timing stays judged by the own measurement only (``FILL TIMING
 PASS`` above, in both revisions' own checks).
 
+Items of the base's ``report.json``
+-----------------------------------
+
+The release run writes into the same folder as r60's base sign-off
+(``build/signoff/full``), so r60's report was replaced by this one; r60's
+log holds its check lines and figures, not its items. The items that the
+README, the integration notes and r60's table quote beyond those figures,
+as this run's base report gives them (the build is r60's, nothing rebuilt):
+
+.. code-block:: text
+
+   clocks/port_skew/func/slow_1p08V_125C/hclk: 0.043554 ns (at most 0.5), u_ahb_regs.regions[6]$_DFFE_PN0P_/CLK at 0.8143, mean 0.7708
+   clocks/port_skew/func/slow_1p08V_125C/clk: 0.15 ns (at most 0.5), u_rec_out.m_rec_tdata[10]$_DFFE_PN0P_/CLK at 2.429, mean 2.279
+   clocks/port_skew/func/typ_1p20V_25C/hclk: 0.034857 ns (at most 0.5), u_ahb_regs.frames[11]$_DFFE_PN0P_/CLK at 0.4535, mean 0.4883
+   clocks/port_skew/func/typ_1p20V_25C/clk: 0.088543 ns (at most 0.5), u_projection.rp_din[31]$_DFF_PN0_/CLK at 1.55, mean 1.461
+   clocks/port_skew/func/fast_1p32V_m40C/hclk: 0.029729 ns (at most 0.5), u_ahb_regs.frames[11]$_DFFE_PN0P_/CLK at 0.2979, mean 0.3276
+   clocks/port_skew/func/fast_1p32V_m40C/clk: 0.060979 ns (at most 0.5), u_rec_out.m_rec_tdata[10]$_DFFE_PN0P_/CLK at 1.059, mean 0.9978
+   clocks/slew/func/typ_1p20V_25C: 122.23 ps (at most 150), u_eq0.a_rdata[5]$_DFF_P_/CLK; 0 of 6682 pins over
+   ir/drop/VSS: 0.27933 % (at most 3), 3.35 mV at sram_clk_row0 (710.64, 275.55)
+   ir/drop/VDD: 0.29625 % (at most 3), 3.55 mV at clkload64 (856.3, 333.131)
+   mutants/all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   mutants/control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   coverage/lines: 100 % (at least 90), 1812 of 1812 covered
+   coverage/branches: 99.66 % (at least 90), 879 of 882 covered
+
 Release 1.2 is tagged ``v1.2`` on the commit that lands these records; its
 flow inputs are those of ``7205e00``.
