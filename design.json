@@ -75,7 +75,9 @@
       "+test=crossings +hclk_ns=16.75",
       "+test=seeds +seed=1",
       "+test=seeds +seed=2 +hclk_ns=16.75",
-      "+test=seeds +seed=3 +hclk_ns=16.6"
+      "+test=seeds +seed=3 +hclk_ns=16.6",
+      "+test=masters",
+      "+test=powerup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,9 +1,11 @@
-// Frame sequencing in the pixel domain. A pair is taken when both streams
-// present a beat while tready is high, and tready is set from the next state,
-// so it is already low on the cycle after the last beat of a pass or after
-// rec_hold rises. Pass two opens only once the shift transfer to the AHB side
-// is acknowledged, five rows of zero pixels flush the line buffers after it,
-// and the frame ends when the summary record has been accepted.
+// Frame sequencing in the pixel domain. Each pixel input is its own stream
+// slave with a one-beat holding register: a beat that arrives before its
+// partner is held, and that input's tready drops until the pair is taken.
+// tready is set from the next state, so it is already low on the cycle after
+// the last pair of a pass or after rec_hold rises. Pass two opens only once
+// the shift transfer to the AHB side is acknowledged, five rows of zero
+// pixels flush the line buffers after it, and the frame ends when the
+// summary record has been accepted.
 module frame_ctrl (
     input             clk,
     input             rst_n,
@@ -84,14 +86,24 @@ module frame_ctrl (
     reg [2:0]  state;
     reg [2:0]  state_next;
     reg        in_ready;
+    reg        def_ready;
+    reg        ref_ready;
+    reg        def_held;
+    reg        ref_held;
     reg [8:0]  col;
     reg [10:0] row;
     reg [8:0]  col_end;
     reg [10:0] row_end;
     reg [10:0] flush_end;
 
-    // pair handshake
-    wire take        = s_def_tvalid & s_ref_tvalid & in_ready;
+    // beats and pairs
+    // A pair is taken once both inputs have delivered their beat, held or
+    // on this edge. At most one input is ever held.
+    wire def_beat    = s_def_tvalid & def_ready;
+    wire ref_beat    = s_ref_tvalid & ref_ready;
+    wire take        = in_ready & (def_held | def_beat) & (ref_held | ref_beat);
+    wire def_held_next = (def_held | def_beat) & ~take;
+    wire ref_held_next = (ref_held | ref_beat) & ~take;
     wire first_take  = take & (state == S_IDLE);
     wire line_end    = (col == col_end);
     wire pass_end    = line_end & (row == row_end);
@@ -100,8 +112,8 @@ module frame_ctrl (
     wire advance     = take | flush_step;
     wire enter_pass2 = (state == S_SHIFT) & shift_acked;
 
-    assign s_def_tready = in_ready;
-    assign s_ref_tready = in_ready;
+    assign s_def_tready = def_ready;
+    assign s_ref_tready = ref_ready;
 
     always @(*) begin
         state_next = state;
@@ -117,19 +129,45 @@ module frame_ctrl (
         endcase
     end
 
+    wire in_ready_next = ((state_next == S_IDLE) & cfg_valid) |
+                         (state_next == S_PASS1) |
+                         ((state_next == S_PASS2) & ~rec_hold);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state    <= S_IDLE;
-            in_ready <= 1'b0;
-            p2_en    <= 1'b0;
+            state     <= S_IDLE;
+            in_ready  <= 1'b0;
+            def_ready <= 1'b0;
+            ref_ready <= 1'b0;
+            def_held  <= 1'b0;
+            ref_held  <= 1'b0;
+            p2_en     <= 1'b0;
         end else begin
-            state    <= state_next;
-            in_ready <= ((state_next == S_IDLE) & cfg_valid) |
-                        (state_next == S_PASS1) |
-                        ((state_next == S_PASS2) & ~rec_hold);
-            p2_en    <= ~rec_hold;
+            state     <= state_next;
+            in_ready  <= in_ready_next;
+            def_ready <= in_ready_next & ~def_held_next;
+            ref_ready <= in_ready_next & ~ref_held_next;
+            def_held  <= def_held_next;
+            ref_held  <= ref_held_next;
+            p2_en     <= ~rec_hold;
         end
     end
+
+    // holding registers
+    // They load on every cycle that their input is ready. The load after a
+    // held beat is the last one, because tready then drops.
+    reg [17:0] def_hold;
+    reg [17:0] ref_hold;
+
+    always @(posedge clk) begin
+        if (def_ready)
+            def_hold <= {s_def_tlast, s_def_tuser, s_def_tdata};
+        if (ref_ready)
+            ref_hold <= {s_ref_tlast, s_ref_tuser, s_ref_tdata};
+    end
+
+    wire [17:0] def_pair = def_held ? def_hold : {s_def_tlast, s_def_tuser, s_def_tdata};
+    wire [17:0] ref_pair = ref_held ? ref_hold : {s_ref_tlast, s_ref_tuser, s_ref_tdata};
 
     // pixel position of the next slot
     always @(posedge clk or negedge rst_n) begin
@@ -215,8 +253,8 @@ module frame_ctrl (
 
     always @(posedge clk) begin
         if (slot_load) begin
-            slot_def <= in_ready ? s_def_tdata : 16'd0;
-            slot_ref <= in_ready ? s_ref_tdata : 16'd0;
+            slot_def <= in_ready ? def_pair[15:0] : 16'd0;
+            slot_ref <= in_ready ? ref_pair[15:0] : 16'd0;
         end
     end
 
@@ -264,7 +302,7 @@ module frame_ctrl (
     assign f_fy = f_shift_y[3:0];
     assign f_iy = f_shift_y[9:4];
 
-    // tuser and tlast against the count, one cycle after the beat
+    // tuser and tlast against the count, one cycle after the pair
     reg       check_valid;
     reg [1:0] check_user;
     reg [1:0] check_last;
@@ -280,8 +318,8 @@ module frame_ctrl (
 
     always @(posedge clk) begin
         if (in_ready) begin
-            check_user  <= {s_ref_tuser, s_def_tuser};
-            check_last  <= {s_ref_tlast, s_def_tlast};
+            check_user  <= {ref_pair[16], def_pair[16]};
+            check_last  <= {ref_pair[17], def_pair[17]};
             expect_user <= (col == 9'd0) & (row == 11'd0);
             expect_last <= line_end;
         end

@@ -85,17 +85,14 @@ module projection (
 );
 
     // Frame constants
-    reg [8:0] last_pair;
-    reg [9:0] last_row;
-
+    // Decoded from the frame registers, which hold for the whole frame. A
+    // register here would load only on this gated clock, and the first edge
+    // after power-up would compare the first pair with its power-up value.
     wire [9:0]  pair_count = f_width[10:1];
     wire [9:0]  last_pair_full = pair_count - 10'd1;
     wire [10:0] last_row_full = f_height - 11'd1;
-
-    always @(posedge clk) begin
-        last_pair <= last_pair_full[8:0];
-        last_row <= last_row_full[9:0];
-    end
+    wire [8:0]  last_pair = last_pair_full[8:0];
+    wire [9:0]  last_row = last_row_full[9:0];
 
     // Stage 1: pair accepted, column reads issued
     reg        valid_1;
