@@ -24,6 +24,8 @@ What the patch changes
    * - ``rtl/labeler.v``
      - ``diag_enable`` is tied to ``1'b0``. ``CONNECTIVITY`` is left in place
        and is then unused.
+   * - ``rtl/ahb_regs.v``
+     - ``ID_VALUE`` reads 0x5044530B, the revision byte of revision B.
    * - ``model/gen_cases.py``, ``model/gen_bench_cases.py``
      - ``--connectivity 4|8`` (default 8) selects the labeling of the
        expected records. Files written with 4 say so in their header line.
@@ -37,7 +39,8 @@ What the patch changes
        checked in both revisions (1 and 2 regions).
    * - ``tb/pelotas_dse_tb.sv``
      - The case folder is the macro ``CASE_ROOT``, which defaults to
-       ``tests/cases``. The runs and their plusargs are unchanged.
+       ``tests/cases``, and ``EXPECTED_ID`` is 0x5044530B. The runs and
+       their plusargs are unchanged.
 
 With ``--connectivity 8`` the patched generators write exactly the committed
 cases plus ``c20``, and the patched bench with those cases passes on the base
