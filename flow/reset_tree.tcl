@@ -9,9 +9,26 @@
 # buffers up to a root beside the reset multiplexer.
 set block [ord::get_db_block]
 set reset_net [$block findNet rst_n_sync]
+
+# Where synthesis buffered the test-mode multiplexer's output, floorplan's
+# buffer removal keeps the multiplexer's own net and the name is gone. The
+# net is then found from the synchronizer's last flop through that
+# multiplexer.
+if {$reset_net eq "NULL"} {
+    set last_stage [$block findInst {u_cdc.u_reset_sync.u_sync.stage2$_DFF_PN0_}]
+    if {$last_stage ne "NULL"} {
+        foreach iterm [[[$last_stage findITerm Q] getNet] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_mux2_* [$master getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+                set reset_net [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+}
 if {$reset_net eq "NULL"} {
     utl::error FLW 951 "Reset tree: net rst_n_sync not found."
 }
+utl::info FLW 953 "Reset tree: net [$reset_net getName], [llength [$reset_net getITerms]] pins."
 set group_size 8
 
 proc tree_cell {master name x y} {
