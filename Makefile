@@ -42,8 +42,13 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-# continuous integration: function, flow through global placement, early constraints, floorplan targets
-ci: model function early check-floorplan
+# first frame after power-up, four-state RTL simulation
+.PHONY: powerup
+powerup:
+	tests/powerup/run.sh tests/cases/c04 build/powerup
+
+# continuous integration: function, power-up, flow through global placement, early constraints, floorplan targets
+ci: model function powerup early check-floorplan
 
 # own checks on the final database, for what signoff does not measure
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
@@ -116,8 +121,8 @@ RELEASE ?=
 
 # Both revisions are built and judged, each with the project's own checks.
 # The own checks run whatever the verdict, and each verdict line is repeated
-# after their output. SIGNOFF OPEN exits 0, so a revision then passes if its
-# own checks do.
+# after their output. A revision passes only on SIGNOFF PASS with its own
+# checks passing. SIGNOFF OPEN exits 0, so the verdict line itself is read.
 .PHONY: signoff-base signoff-revb release
 signoff:
 	@failed=""; \
@@ -125,8 +130,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revb || failed="$$failed revb"; \
 	for log in build/signoff/full.log build/signoff/revb_full.log; do \
 	    echo "$$log: $$(grep '^SIGNOFF' $$log 2>/dev/null | tail -n 1)"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed"; exit 1; fi; \
-	echo "make signoff PASS (see the verdict lines above)"
+	if [ -n "$$failed" ]; then echo "make signoff FAIL:$$failed (not signed off)"; exit 1; fi; \
+	echo "make signoff PASS (both verdicts SIGNOFF PASS, own checks PASS)"
 
 signoff-base: $(SIGNOFF_BUILD)
 	@mkdir -p build/signoff; \
@@ -135,7 +140,11 @@ signoff-base: $(SIGNOFF_BUILD)
 	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(SIGNOFF_ODB) || failed="$$failed own-checks"; \
 	verdict=$$(grep '^SIGNOFF' build/signoff/full.log | tail -n 1); \
-	[ -n "$$verdict" ] || failed="$$failed verdict"; \
+	case "$$verdict" in \
+	    "SIGNOFF PASS"*) ;; \
+	    "SIGNOFF OPEN"*) failed="$$failed open"; echo "base: SIGNOFF OPEN, items of signoff/pending fail: not signed off" ;; \
+	    *) failed="$$failed verdict" ;; \
+	esac; \
 	echo "base: $${verdict:-no verdict in build/signoff/full.log}"; \
 	if [ -n "$$failed" ]; then echo "signoff-base FAIL:$$failed"; exit 1; fi
 
@@ -152,7 +161,11 @@ signoff-revb: revb-fill
 	$(MAKE) --no-print-directory fill-timing FILL_TIMING_ODB=$(REVB_ODB) FILL_TIMING_OUT=build/eco/revb_fill_timing \
 	    || failed="$$failed fill_timing"; \
 	verdict=$$(grep '^SIGNOFF' build/signoff/revb_full.log | tail -n 1); \
-	[ -n "$$verdict" ] || failed="$$failed verdict"; \
+	case "$$verdict" in \
+	    "SIGNOFF PASS"*) ;; \
+	    "SIGNOFF OPEN"*) failed="$$failed open"; echo "revb: SIGNOFF OPEN, items of signoff/pending fail: not signed off" ;; \
+	    *) failed="$$failed verdict" ;; \
+	esac; \
 	echo "revb: $${verdict:-no verdict in build/signoff/revb_full.log}"; \
 	if [ -n "$$failed" ]; then echo "signoff-revb FAIL:$$failed"; exit 1; fi
 

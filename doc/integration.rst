@@ -14,7 +14,8 @@ Operating the block
 2. Send pass one of the frame pair on both inputs, ``tuser`` on the first
    beat and ``tlast`` on the last beat of each line.
 3. Wait for ``STATUS.shift_ready`` (or its interrupt), read ``SHIFT`` and
-   clear the bit. The block holds ``tready`` low until then.
+   clear the bit. Both ``tready`` stay low until the shift is in ``SHIFT``,
+   and the block does not wait for the read or the clear.
 4. Send pass two with the reference moved by the integer part of the shift,
    clamped at the image edges.
 5. Take the records until the summary record (``tlast``). ``STATUS.frame_done``
@@ -479,9 +480,13 @@ Known limits
   from the tags ``v1.0`` and ``v1.1``.
 - The static IR figures depend on the chip feeding the TopMetal2 strap
   ends on both the west and the east edge (Supplies).
-- Sign-off reads no fill in its extraction, so the filled layout's timing
-  is signed off on the layout before fill, and the fill's effect stands on
-  the project's own measurement (Fill). ``signoff/pending`` lists it.
+- Sign-off reads no fill in its extraction, so its timing figures are
+  those of the layout before fill. ``signoff/pending`` lists two slack
+  items of mode ``func`` for this reason, setup at slow and hold at every
+  corner, and the project's own fill-aware measurement judges exactly
+  those (Fill). Every other slack item, mode ``shift`` and the recovery,
+  removal, gating and pulse-width checks among them, is judged by
+  sign-off alone, without fill.
 - The labeler handles defect regions within its chain limit
   (Pelotas-DSE block specification, Chain limit).
 
