@@ -103,20 +103,30 @@ pixels, with ``W`` even, 48 <= ``W`` <= 1024 and 48 <= ``H`` <= 1024, taken
 from the ``SIZE`` register at the start of the frame. The frame-memory reader
 sends each frame pair twice.
 
+Each pixel input (``s_def_*`` and ``s_ref_*``) is an AXI4-Stream slave of its
+own (AMBA AXI4-Stream Protocol Specification, Handshake process), with one
+holding register for ``tdata``, ``tuser`` and ``tlast``. A pixel pair is
+taken on the edge where both inputs have delivered their beat for it, either
+one beat held and the other transferring or both transferring on that edge.
+A beat that arrives before the other input's beat for the same pair is held,
+and its input's ``tready`` stays low until the pair is taken, so the two
+``tready`` outputs can differ. Every transferred beat is used, in stream
+order. With both ``tvalid`` high on every cycle the block takes one pair a
+clock. Both ``tready`` are low outside the passes, during back-pressure
+(Records) and during reset.
+
 Pass one
-   The reader sends both images unshifted. A pixel pair is taken on a clock
-   edge where both ``s_def_tvalid`` and ``s_ref_tvalid`` are high and the block
-   drives both ``tready`` signals high. The two ``tready`` outputs are always
-   equal. Both inputs never stall within a pass while the record sink is
-   ready.
+   The reader sends both images unshifted. The block does not stall the
+   inputs within a pass while the record sink is ready, other than to hold
+   a beat for the other input.
 
 Between the passes
-   After the last beat of pass one, ``tready`` stays low while the correlator
-   works. When the shift is ready, it is written to the ``SHIFT`` register and
-   ``STATUS.shift_ready`` is set on the same ``hclk`` edge. Only after that
-   transfer is acknowledged in the pixel domain does ``tready`` rise for pass
-   two. A reader that sees ``shift_ready`` therefore always reads the new
-   shift.
+   After the last pair of pass one, both ``tready`` stay low while the
+   correlator works. When the shift is ready, it is written to the ``SHIFT``
+   register and ``STATUS.shift_ready`` is set on the same ``hclk`` edge. Only
+   after that transfer is acknowledged in the pixel domain do both ``tready``
+   rise for pass two. A reader that sees ``shift_ready`` therefore always
+   reads the new shift.
 
 Pass two
    The reader sends the defect image unshifted and the reference image moved
@@ -124,12 +134,16 @@ Pass two
    reference pixel ``(x + ix, y + iy)``, with ``ix = SHIFT.x >> 4`` and
    ``iy = SHIFT.y >> 4`` (arithmetic shifts, so the fractional part is 0 to 15
    sixteenths), and with coordinates outside the image clamped to the nearest
-   edge pixel. The block applies the fractional part itself.
+   edge pixel. The block applies the fractional part itself. After the last
+   pair of pass two, both ``tready`` stay low until the frame's summary
+   record has been accepted. The next frame's pass one starts then, so
+   frames never overlap.
 
 ``tuser`` must be high on the first beat of each pass and ``tlast`` on the last
-beat of each line, on both inputs. The block counts beats itself. A beat whose
-``tuser`` or ``tlast`` disagrees with the count sets ``STATUS.stream_error``
-and the summary's stream-error flag, and the frame continues by the count.
+beat of each line, on both inputs. The block counts pairs itself and checks
+the ``tuser`` and ``tlast`` of both beats of each pair as the pair is taken.
+A pair that disagrees with the count sets ``STATUS.stream_error`` and the
+summary's stream-error flag, and the frame continues by the count.
 
 Records
 -------
@@ -180,8 +194,8 @@ same frame take every provisional label to its region.
 When all 512 labels are in use and a run needs a new one, the run is sent with
 ``unlabeled`` set and label 0, joins no region and leaves no label for the
 next row, and the summary's overflow flag is set. A run that touches a
-labeled run of the previous row in its first or second pixel pair takes that
-run's label and never needs a new one.
+labeled run of the previous row in its first or second pixel pair takes the
+root of that run's label and never needs a new one.
 
 Back-pressure
    The records wait in a FIFO. When the FIFO reaches its high-water mark, all
@@ -196,10 +210,14 @@ Registers
 
 Registers are 32 bits wide at word addresses. Byte and halfword writes
 (``hsize`` 0 and 1) change only the addressed bytes. Reads of undefined
-addresses return 0 and writes to them are ignored. Every transfer completes
-with zero wait states and an OKAY response. A write is applied at the end of
-its data phase, so a read of the same register in the next transfer returns
-the new value.
+addresses and of bits outside the listed fields return 0, and writes to them
+are ignored. Every transfer completes with zero wait states and an OKAY
+response. A write is applied at the end of its data phase, so a read of the
+same register in the next transfer returns the new value. A read returns the
+register as it stood before the edge that ends its address phase, with a
+write whose data phase ends on that edge applied. A shift or status event
+that lands on that edge shows in the next read. ``irq`` changes on the same
+edge as ``STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +284,17 @@ the new value.
    * - 0x028
      - ``FRAMES``
      - RO
-     - [15:0] frames completed since ``rst_n``
+     - [15:0] frames completed since ``rst_n``. An ``rst_n`` leaves it
+       unchanged until the next frame's results arrive, and it then reads 1.
      - 0
 
 Writing a 1 to a ``STATUS`` bit clears it. A status event and a clearing write
-on the same edge leave the bit set. ``busy`` is high from the first accepted
-beat of a frame to its summary record.
+on the same edge leave the bit set. ``busy`` is high from the first pixel pair
+taken in a frame to its summary record. After the frame's summary record has
+been accepted, its results cross to the fabric domain, where ``frame_done``
+is set and ``RESULT`` and ``FRAMES`` are loaded on one ``hclk`` edge. A
+frame's ``label_overflow`` and ``stream_error`` are set on that same edge,
+not at the offending beat.
 
 Configuration written during a frame takes effect at the start of the next
 frame. A write reaches the pixel domain within 0.4 us (one round of the
@@ -298,7 +321,7 @@ Same-resource cases
    * - ``STATUS`` bit cleared on the edge where its event arrives
      - the bit stays set
    * - equivalence-table or descriptor word read on the edge where it is
-     written
+       written
      - the macro's read data is not used; the logic forwards the value being
        written, so results never depend on the macro's collision behaviour
    * - merge and descriptor update of the same label in one cycle
@@ -315,8 +338,11 @@ Each reset clears only its own domain.
    ``s_ref_tready`` and ``m_rec_tvalid`` are low. A frame in progress is
    dropped, and the reader must start again with pass one of a new frame
    after the release. The fabric domain keeps its registers. ``busy`` falls.
-   The first frame after the release is accepted once the configuration has
-   crossed again, within 12 ``clk`` cycles of the release. Because the release passes the two-flop synchronizer, ``s_def_tready``, ``s_ref_tready`` and ``m_rec_tvalid`` are still low after the first two ``clk`` edges that follow the rise of ``rst_n``. A shift transfer
+   With ``hresetn`` high, the first frame after the release is accepted once
+   the configuration has crossed again, within 12 ``clk`` cycles of the
+   release. If ``hresetn`` is low from at least two ``clk`` cycles before
+   the release, both ``tready`` stay low until ``hresetn`` has been released
+   and the configuration has crossed. Because the release passes the two-flop synchronizer, ``s_def_tready``, ``s_ref_tready`` and ``m_rec_tvalid`` are still low after the first two ``clk`` edges that follow the rise of ``rst_n``. A shift transfer
    that was under way is abandoned, and ``SHIFT`` keeps its last complete
    value.
 

@@ -956,7 +956,14 @@ benches named.
   images can give a fraction of one sixteenth (case ``c04``: -1/16 in y, with
   an empty mask). On smooth images large defects can pull the shift by up to
   about two pixels in the model; the test cases with exact shifts carry
-  thin lines to avoid this.
+  thin lines to avoid this. On smooth images the shift can also miss by
+  several pixels with no defect at all, because the content that a move
+  brings in at the borders changes the other axis's profile and the mean of
+  the moved axis's own profile, which is taken over the whole profile. On
+  smooth synthetic scenes moved by up to 10 pixels on both axes, the
+  specified arithmetic misses by up to 7.7 pixels at 192 x 128, 6.1 pixels
+  at 512 x 512 and 8.5 pixels at 1024 x 1024, and by up to 5.5, 5.8 and
+  8.5 pixels for moves along one axis (run r66).
 - Closing: because pixels outside the image count as 1 in the erosion,
   foreground within two pixels of the image edge is filled out to the edge.
 - Configuration: a write takes up to 0.4 us to reach the pixel domain.
@@ -985,9 +992,9 @@ high.
      - function
      - memories
    * - ``frame_ctrl``
-     - skid buffers on both inputs, joint pair handshake, pass and line
-       counters, configuration snapshot, pass-two slot stream and flush,
-       ``p2_en``, clock enables
+     - AXI4-Stream handshake and holding register of each input, pair take,
+       pass and line counters, configuration snapshot, pass-two slot stream
+       and flush, ``p2_en``, clock enables
      -
    * - ``projection``
      - row sums in registers, column sums in memory, rounding, profile sums

@@ -657,3 +657,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r65_fill_timing_test.rst``
+   * - r66
+     - ``6e32b9a``
+     - model probe ``flow/probe/smooth_shift.py`` on smooth scenes without a defect, moved by up to 10 px on both axes: worst shift miss 7.7, 6.1 and 8.5 px at 192 x 128, 512 x 512 and 1024 x 1024 (5.5, 5.8 and 8.5 px along one axis)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r66_smooth_shift.rst``
