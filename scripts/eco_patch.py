@@ -20,6 +20,11 @@ SRAM_LIBS = [os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/lib", name 
 SCAN_PINS = {"SCD", "SCE"}
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 PATTERNS = 4096
+# A difference can be rarer than the search's patterns show: the revision byte
+# of ID differs at one address in 1,024 and only in a read. A wide run finds
+# such patterns, and a few of each differing endpoint join the search's.
+WIDE_PATTERNS = 65536
+RARE_KEPT = 4
 # A net is matched by its signature only if it is neither almost always 0 nor
 # almost always 1 over the patterns (1/64 of them), since a rare term (a wide
 # AND, say) would otherwise match another rare term that differs from it.
@@ -299,6 +304,7 @@ class Eco:
         self.locations = locations
         self.patterns = patterns
         self.mask = (1 << patterns) - 1
+        self.extra = {}
         self.random = random.Random(seed)
         self.hold = hold
         self.aliases = {}
@@ -312,7 +318,8 @@ class Eco:
     # leaf values, shared by name, with merged registers aliased
     def values(self):
         keys = set(self.base_leaves) | set(self.revised_leaves)
-        values = {key: self.random.getrandbits(self.patterns) for key in sorted(keys)}
+        values = {key: self.random.getrandbits(self.patterns) | (self.extra.get(key, 0) << self.patterns)
+                  for key in sorted(keys)}
         for key, value in self.hold.items():
             values[key] = self.mask if value else 0
         for base_key, revised_key in self.aliases.items():
@@ -324,6 +331,39 @@ class Eco:
         self.base_signal = self.base.simulate({bit: values[key] for key, bit in self.base_leaves.items()}, self.mask)
         self.revised_signal = self.revised.simulate(
             {bit: values[key] for key, bit in self.revised_leaves.items()}, self.mask)
+
+    def rare_patterns(self, wide):
+        """Keeps the patterns of a wide random run on which an endpoint differs."""
+        patterns = self.patterns
+        self.patterns, self.mask, self.extra = wide, (1 << wide) - 1, {}
+        values = self.values()
+        self.base_signal = self.base.simulate({bit: values[key] for key, bit in self.base_leaves.items()}, self.mask)
+        self.revised_signal = self.revised.simulate(
+            {bit: values[key] for key, bit in self.revised_leaves.items()}, self.mask)
+        base_ends, revised_ends = self.base.endpoints(), self.revised.endpoints()
+        picks = set()
+        differing = 0
+        for key in base_ends:
+            if key not in revised_ends:
+                continue
+            differ = self.base_signal.get(base_ends[key], 0) ^ self.revised_signal.get(revised_ends[key], 0)
+            if not differ:
+                continue
+            differing += 1
+            taken = 0
+            while differ and taken < RARE_KEPT:
+                low = differ & -differ
+                picks.add(low.bit_length() - 1)
+                differ ^= low
+                taken += 1
+        picks = sorted(picks)
+        self.extra = {key: sum(((value >> position) & 1) << index for index, position in enumerate(picks))
+                      for key, value in values.items()}
+        self.patterns = patterns
+        self.mask = (1 << (patterns + len(picks))) - 1
+        self.say("wide run: %d patterns, %d endpoints differ, %d patterns kept for the search"
+                 % (wide, differing, len(picks)))
+        self.simulate()
 
     def differences(self):
         base_ends, revised_ends = self.base.endpoints(), self.revised.endpoints()
@@ -432,14 +472,44 @@ class Eco:
         for key in differences[:20]:
             self.say("  %s" % key)
         while differences:
-            best = self.best_point(differences)
+            # one unit at a time, the other units' differences aside
+            unit = unit_of(differences[0])
+            group = [key for key in differences if unit_of(key) == unit]
+            others = set(differences) - set(group)
+            if len(group) == 1:
+                best = self.endpoint_point(group[0], others)
+            else:
+                best = self.best_point(group, others)
             if best is None:
-                raise SystemExit("eco_patch: no single net rectifies %d endpoints" % len(differences))
+                raise SystemExit("eco_patch: no single net rectifies %d endpoints in %s" % (len(group), unit))
             self.apply_point(*best)
             differences = self.differences()
             self.say("endpoints still differing: %d" % len(differences))
 
-    def best_point(self, differences):
+    def endpoint_point(self, key, others):
+        """A lone endpoint is rectified at its own input net. Searching its
+        whole cone for an earlier point takes hours on a wide read mux."""
+        base_ends, revised_ends = self.base.endpoints(), self.revised.endpoints()
+        point, root = base_ends[key], revised_ends[key]
+        if not self.base.logic_driver(point) or not isinstance(root, int):
+            return None
+        fanout = self.base.fanout_cells(point)
+        excluded = {point} | {bit for name in fanout for bit in self.base.outputs(name)}
+        try:
+            gates, reads = self.copy_cone(root, self.base_index(excluded), self.place_of(point))
+        except LookupError:
+            return None
+        signal = dict(self.base_signal)
+        signal[point] = self.revised_signal[root]
+        for name in fanout:
+            self.base.evaluate(name, signal, self.mask)
+        common = [(base_ends[name], revised_ends[name]) for name in base_ends
+                  if name in revised_ends and name not in others]
+        if any(signal.get(base_bit, 0) != self.revised_signal.get(revised_bit, 0) for base_bit, revised_bit in common):
+            return None
+        return (len(gates), point, root, False, gates, reads)
+
+    def best_point(self, differences, others=()):
         base_ends, revised_ends = self.base.endpoints(), self.revised.endpoints()
         base_cover = self.base.cover([base_ends[key] for key in differences])
         revised_cover = self.revised.cover([revised_ends[key] for key in differences])
@@ -449,7 +519,8 @@ class Eco:
                       if reach == widest and self.base.logic_driver(bit)]
         position = {name: index for index, name in enumerate(self.base.order())}
         candidates.sort(key=lambda bit: position[self.base.logic_driver(bit)])
-        common = [(base_ends[key], revised_ends[key]) for key in base_ends if key in revised_ends]
+        common = [(base_ends[key], revised_ends[key]) for key in base_ends
+                  if key in revised_ends and key not in others]
         found = None
         for point in candidates:
             anchor = self.place_of(point)
@@ -608,6 +679,11 @@ class Eco:
         return removed
 
 
+def unit_of(key):
+    """Top-level instance of an endpoint, or the port itself."""
+    return key.split("/")[0].split(".")[0]
+
+
 def netref(base, bit, new_names):
     if bit in new_names:
         return "new %s" % new_names[bit]
@@ -673,7 +749,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--patterns", type=int, default=PATTERNS,
-                        help="random patterns for the search; the final check always uses %d" % PATTERNS)
+                        help="random patterns for the search; the final check always uses %d" % WIDE_PATTERNS)
+    parser.add_argument("--wide", type=int, default=WIDE_PATTERNS,
+                        help="patterns of the run whose differing patterns join the search's; 0 for none")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -698,6 +776,8 @@ def main():
     # compare and rectify
     eco = Eco(base, revised, locations, hold, args.seed, args.patterns)
     eco.match_registers()
+    if args.wide:
+        eco.rare_patterns(args.wide)
     original = {}
     for bit, loads in list(base.loads.items()):
         for load in loads:
@@ -713,8 +793,9 @@ def main():
 
     # fresh patterns on the patched netlist
     eco.random = random.Random(args.seed + 1000)
-    eco.patterns = PATTERNS
-    eco.mask = (1 << PATTERNS) - 1
+    eco.patterns = WIDE_PATTERNS
+    eco.mask = (1 << WIDE_PATTERNS) - 1
+    eco.extra = {}
     eco.base_leaves, eco.revised_leaves = base.leaves(), revised.leaves()
     eco.simulate()
     left = eco.differences()

@@ -20,21 +20,32 @@ gds = "$revb_flow/results/ihp-sg13g2/pelotas_dse/revb/6_filled.gds"
 # The ECO may add, remove and reroute logic, but never move a cell of the base,
 # touch the outline, the pins or the upper power grid, or change the clock tree
 # beyond the sinks it drops. The except list is the patch that
-# scripts/eco_patch.py found on the r31 layout (flow variant revb,
-# objects/.../eco_revb/patch.tcl; the same six cells as on r10's and r23's),
-# and must be read again from the patch of every new base database.
+# scripts/eco_patch.py finds on the layout of this release (flow variant revb,
+# objects/.../eco_revb/patch.tcl), and must be read again from the patch of
+# every new base database.
 [frozen]
 start = "$base_odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = [
-    # the base's touch gate and the three gates that fed it
-    "_58379_",
-    "_58373_",
-    "_58375_",
-    "_58378_",
+    # the base's touch gate and the gates that fed it
+    "_102450_",
+    "_102448_",
+    "_102442_",
+    "_102439_",
     # lane_bits[15][1], read only by the diagonal term, and its enable mux
     "u_labeler.lane_bits\\[15\\]\\[1\\]$_DFFE_PN0P_",
-    "_69976_",
+    "_122172_",
+    # bit 0 of the AHB read multiplexer, which the patch draws again
+    "_114023_",
+    "_114021_",
+    "_114020_",
+    "_114018_",
+    "_114016_",
+    "_114015_",
+    "_114013_",
+    "_114011_",
+    "_114009_",
+    "_114007_",
 ]
-reason = "Revision B ties diag_enable low, so the labeler's touch term keeps only its direct products. The patch replaces the base gate that formed touch (_58379_) by three new cells that form the direct term from the registers and an existing gate (on the r23 and r31 layouts; four on r10's), and the gates that fed it (_58373_, _58375_, _58378_, the here, before and after terms) are left without loads and removed. lane_bits[15][1] then has no reader, as in the revision-B synthesis, so it and its enable mux (_69976_) are removed and its scan chain is joined from lane_start[7] to s1_last. The flop was a sink of its clock leaf, which is the only change to the clock tree."
+reason = "Revision B ties diag_enable low, so the labeler's touch term keeps only its direct products. The patch replaces the base gate that formed touch (_102450_) by three new cells that form the direct term, and the gates that fed it (_102448_, _102442_, _102439_) are left without loads and removed. lane_bits[15][1] then has no reader, as in the revision-B synthesis, so it and its enable mux (_122172_) are removed and its scan chain is joined around it. The flop was a sink of its clock leaf, which is the only change to the clock tree. Revision B also reads 0x0B in the revision byte of ID: the patch rectifies the input of hrdata[0] with a copy of the revision-B read multiplexer for that bit, and the ten base gates of that multiplexer that lose their loads are removed."

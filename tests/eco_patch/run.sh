@@ -34,8 +34,9 @@ done
 # the patch of the real pair
 expect real_pair 0 "fresh patterns: 0 endpoints differ"
 
-# Eight search patterns never show the diagonal terms, so the search finds
-# nothing to patch, and the final check with fresh patterns must catch it.
-expect few_patterns 1 "fresh patterns: [1-9][0-9]* endpoints differ" --patterns 8
+# Eight search patterns, with no wide run to add the rare ones, never show
+# the diagonal terms, so the search finds nothing to patch, and the final
+# check with fresh patterns must catch it.
+expect few_patterns 1 "fresh patterns: [1-9][0-9]* endpoints differ" --patterns 8 --wide 0
 
 exit $((failures > 0))
