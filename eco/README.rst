@@ -118,7 +118,10 @@ stops the script, because it would need a place on a clock leaf and in a
 scan chain, which this ECO does not provide.
 
 An endpoint differs when its value over the patterns differs between the
-netlists. On the r10 layout, 162 endpoints differ, all in the labeler
+netlists. Some differences are too rare for 4,096 patterns: the revision
+byte of ``ID`` shows only in a read of address 0x000, about one pattern in
+8,000. A first run of 65,536 patterns finds the endpoints that differ, and
+four patterns of each join the search's own. On the r10 layout, 162 endpoints differ, all in the labeler
 (``state``, ``own_root``, ``first_label``, ``hot0``, ``hot1`` and the write
 words). The script then looks for one base net in the fan-in of every
 differing endpoint that, given the value of some revision-B net, makes all
@@ -133,14 +136,17 @@ same value over the patterns and is neither almost always 0 nor almost always
 taken for each other. A gate output is reused only within 30 um of the
 replaced gate, and a register output from anywhere. Buffers are not copied.
 Where several rectification points would serve, the one with the fewest new
-cells and then the one nearest the registers wins. Several differing groups
-would be taken one point at a time.
+cells and then the one nearest the registers wins. The differing endpoints
+are taken one top-level unit at a time, with the other units' differences
+set aside. A unit with one differing endpoint, such as ``hrdata[0]`` for the
+``ID`` byte, is rectified at that endpoint's own input net, because a search
+through its whole read multiplexer takes far too long.
 
 The loads of the rectified net move to the copy, and the script sweeps what
 is left without loads. A register that only the base has is removed when
 nothing but its own next-state logic and the scan chain reads it, and its
 chain is joined around it (scan input of the next flop to the net on its own
-scan input). Finally the patched netlist is compared with revision B on 4,096
+scan input). Finally the patched netlist is compared with revision B on 65,536
 fresh patterns, and every endpoint must agree. The equivalence check of
 ``signoff`` then proves it.
 
