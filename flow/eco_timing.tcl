@@ -86,6 +86,47 @@ unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 # slew and capacitance first, then setup, then hold
 repair_design_helper
 
+# New buffers are timed on wire-load estimates, which see no wire (EST-0027).
+# On the first 1.3 layout repair_design split three nets with buf_1 fanout
+# buffers that then drove up to 357 fF of routed wire, with 1.9 ns of slew
+# and -0.94 ns of setup at sign-off (r67), so a new buffer gets at least the
+# drive of a buf_4.
+set stronger [[ord::get_db] findMaster sg13g2_buf_4]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $placed_before [$inst getName]]} continue
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        $inst swapMaster $stronger
+        incr count
+    }
+}
+utl::report "ECO: $count new buffers made buf_4"
+
+# repair_design leaves a macro input over its slew limit where the wire
+# alone makes the slew (r67: A_ADDR[3] of CP_REF, 0.70 ns against 0.595 ns,
+# from an o21ai_1 370 um away). A buffer beside the pin drives it instead.
+set report $::env(REPORTS_DIR)/eco_macro_slew.rpt
+report_check_types -max_slew -violators > $report
+set handle [open $report]
+set lines [split [read $handle] "\n"]
+close $handle
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set count 0
+foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set box [[$inst findITerm $pin_name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set y [expr {[$box yMin] / double($microns) - 2.0}]
+    set pin [get_pins $inst_name/$pin_name]
+    if {[llength $pin] != 1} { error "ECO: no pin $inst_name/$pin_name" }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list $x $y] -buffer_name eco_macro_slew_$count -net_name eco_macro_slew_net_$count
+    utl::report "ECO: buffer eco_macro_slew_$count beside $inst_name/$pin_name"
+    incr count
+}
+
 # The nets that repair changes are timed on wire-load estimates until they
 # are routed (EST-0027), so setup keeps a wider margin here than in the flow,
 # and both margins hold room for the fill that comes after this ECO, which
