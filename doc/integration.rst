@@ -465,12 +465,13 @@ Revisions
 ---------
 
 Revision B (4-connected labeling: two defects that touch only at a corner
-become two repair shapes) is a functional ECO on the base layout: 3 cells
-added and 6 removed, the same outline, macros, pins, power grid and clock
+become two repair shapes) is a functional ECO on the base layout: 62 cells
+added and 16 removed, the same outline, macros, pins, power grid and clock
 tree (Revision B: 4-connected labeling). Both revisions have the same ports, pin
 positions, budgets and views; the chip chooses one by taking that
 revision's GDS, netlist and views. Nothing in the block selects a revision
-at run time.
+at run time, and software tells them apart by the revision byte of ``ID``
+(0x0A base, 0x0B revision B).
 
 Known limits
 ------------
