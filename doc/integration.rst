@@ -39,8 +39,8 @@ Both clocks are distributed inside the block by its own trees, so the chip
 delivers each to its port only. The port budgets below count from the mean
 clock arrival at the block's registers, which the chip's tree must allow
 for. Sign-off's mean arrivals after the port, by release (runs r31, which
-r34 rebuilt identically, r51, and r60 with r62's report items for 1.2's
-typical and fast ``hclk`` and typical ``clk``):
+r34 rebuilt identically, r51, r60 with r62's report items for 1.2's
+typical and fast ``hclk`` and typical ``clk``, and r69):
 
 .. list-table::
    :header-rows: 1
@@ -49,33 +49,43 @@ typical and fast ``hclk`` and typical ``clk``):
      - release 1.0
      - release 1.1
      - release 1.2
+     - release 1.3
    * - ``clk``, slow
      - 4.097 ns
      - 2.282 ns
      - 2.279 ns
+     - 2.260 ns
    * - ``clk``, typical
      - 2.622 ns
      - 1.463 ns
      - 1.461 ns
+     - 1.446 ns
    * - ``clk``, fast
      - 1.806 ns
      - 1.000 ns
      - 0.998 ns
+     - 0.985 ns
    * - ``hclk``, slow
      - 0.983 ns
      - 0.771 ns
      - 0.771 ns
+     - 0.595 ns
    * - ``hclk``, typical
      - 0.630 ns
      - 0.488 ns
      - 0.488 ns
+     - 0.377 ns
    * - ``hclk``, fast
      - 0.435 ns
      - 0.327 ns
      - 0.328 ns
+     - 0.254 ns
 
-Release 1.2 keeps 1.1's trees, so its arrivals are 1.1's within 3 ps, and
-the chip's tree balanced on 1.1's views stays balanced. Against 1.1's
+Release 1.3 was laid out again. Its ``clk`` arrivals are 1.2's within
+20 ps, but its ``hclk`` registers come 0.18 ns earlier at slow, 0.11 ns at
+typical and 0.07 ns at fast, so a chip balanced on 1.2's views must
+rebalance ``hclk``. 1.3's views were not compared arc by arc with 1.2's.
+Release 1.2 kept 1.1's trees, so its arrivals were 1.1's within 3 ps. Against 1.1's
 views (``make compare-arcs``, run r61) the base's 627 arc tables are the
 same arcs, the clock-tree path delays to the outputs move by 16 ps or less
 and the ``clk`` outputs by -0.073 to +0.028 ns at slow. The timing ECO's
@@ -178,7 +188,7 @@ The fill is floating metal and adds capacitance that the hand-off SPEF and
 timing models do not hold, because they are extracted from the database,
 which has no fill, as sign-off extracts it. The project's own measurement
 with the fill as grounded metal, an upper bound (``make fill-timing``, run
-r60), gives the change on the signed-off layout:
+r69), gives the change on the signed-off layout:
 
 .. list-table::
    :header-rows: 1
@@ -187,22 +197,22 @@ r60), gives the change on the signed-off layout:
      - without fill (the views)
      - with fill, grounded
    * - setup slack at slow
-     - +0.447 ns
-     - +0.268 ns
+     - +0.314 ns
+     - +0.160 ns
    * - hold slack at fast
-     - +0.048 ns
-     - +0.050 ns
+     - +0.066 ns
+     - +0.065 ns
    * - ``clk`` mean arrival, slow / fast
-     - 2.279 / 0.998 ns
-     - 2.328 / 1.016 ns
+     - 2.260 / 0.985 ns
+     - 2.309 / 1.004 ns
    * - worst ``clk`` clock-pin slew at typical
-     - 122.2 ps
-     - 123.4 ps
+     - 109.9 ps
+     - 107.2 ps
 
 A chip that times the block flat with the hand-off SPEF should allow the
 block's ``clk`` insertion up to 0.05 ns later at slow and 0.02 ns at fast
-than the views give, and inside the block up to 0.18 ns less setup slack
-(0.24 ns on revision B, r60).
+than the views give, and inside the block up to 0.15 ns less setup slack
+(not yet measured ns on revision B, r69).
 
 Supplies
 --------
@@ -476,9 +486,9 @@ at run time, and software tells them apart by the revision byte of ``ID``
 Known limits
 ------------
 
-- Release 1.2's revisions were signed off on the layouts of run r60, built
-  from a clean checkout of ``7205e00``; releases 1.0 and 1.1 stay buildable
-  from the tags ``v1.0`` and ``v1.1``.
+- Release 1.3's revisions were signed off on the layouts of run r69, built
+  from a clean checkout; releases 1.0, 1.1 and 1.2 stay buildable from the
+  tags ``v1.0``, ``v1.1`` and ``v1.2``.
 - The static IR figures depend on the chip feeding the TopMetal2 strap
   ends on both the west and the east edge (Supplies).
 - Sign-off reads no fill in its extraction, so its timing figures are

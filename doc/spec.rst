@@ -921,9 +921,12 @@ the worst clock-pin slew moved by 1.2 ps (r60).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``5fe618e``, after the setup fixes that the first
+The RTL was frozen at commit ``5fe618e``, after the setup fixes that the first
 clock-tree runs asked for (runs r08 and r09). Later RTL changes need a reason
-from a report, a review or a failing test. The outline that the 56% starting
+from a report, a review or a failing test. Release 1.3 changes the RTL for
+three faults, each with a failing bench run (``ccd114b``: the pixel inputs'
+handshake, the projection's frame constants; revision B's ``ID`` byte in
+its patch). The outline that the 56% starting
 utilization gives, for the limits:
 
 .. list-table::

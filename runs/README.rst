@@ -667,3 +667,43 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r66_smooth_shift.rst``
+   * - r67
+     - ``ccd114b`` to ``3be80fa``
+     - first build of the 1.3 RTL in the working checkout: reset tree lost its net name (FLW-0951, mended); first timing ECO failed sign-off (setup -0.944 ns, 2 capacitance and 2 macro-pin slew misses) from unestimated ``buf_1`` fanout buffers; with the ECO fix sign-off's parasitics, slack and electrical pass; revision-B patch finder mended for the ``ID`` byte (equiv, frozen, bench pass)
+     - +0.314
+     - 0
+     - +0.066
+     - 0
+     - 0 (route)
+     -
+     - ``r67_first_13_build.rst``
+   * - r69
+     - ``b0f0951``, ``3be80fa``
+     - release 1.3: ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (fast-forwarded before its timing ECO): base SIGNOFF PASS (29 passed), own checks PASS; the run was cut off before revision B, whose recipe then ran on the same build: still running when this row was written
+     - +0.314
+     - 0
+     - +0.066
+     -
+     - 0
+     - 888,140 um2 cells
+     - ``r69_make_signoff.rst``
+   * - r70
+     - ``3be80fa``
+     - one-net fill probe on the 1.3 layout: sign-off still reads no fill (14.122 fF with and without the fill object)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r70_fill_probe_13.rst``
+   * - r71
+     - ``32fbb89``
+     - CI from a clean clone (``.ci/run`` under ``env -i``, HOME an empty folder, cores 8-14): exit 0 in 1,573 s; function 5 passed, power-up PASS, early passed, check_floorplan all items passed (56.57%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r71_ci.rst``
