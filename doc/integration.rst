@@ -212,7 +212,7 @@ r69), gives the change on the signed-off layout:
 A chip that times the block flat with the hand-off SPEF should allow the
 block's ``clk`` insertion up to 0.05 ns later at slow and 0.02 ns at fast
 than the views give, and inside the block up to 0.15 ns less setup slack
-(not yet measured ns on revision B, r69).
+(revision B's change not measured in r69's record).
 
 Supplies
 --------

@@ -679,7 +679,7 @@ noted; WNS and TNS in ns.
      - ``r67_first_13_build.rst``
    * - r69
      - ``b0f0951``, ``3be80fa``
-     - release 1.3: ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (fast-forwarded before its timing ECO): base SIGNOFF PASS (29 passed), own checks PASS; the run was cut off before revision B, whose recipe then ran on the same build: still running when this row was written
+     - release 1.3: ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (fast-forwarded before its timing ECO): base SIGNOFF PASS (29 passed), own checks PASS; the run was cut off before revision B, whose recipe then ran on the same build: revision B SIGNOFF FAIL, 29 passed, failed electrical (4 pins over the fanout limit from the ECO patch's new cells), setup +0.315 ns, hold +0.066 ns, 79 cells changed
      - +0.314
      - 0
      - +0.066

@@ -168,7 +168,54 @@ comes from its recipe on the same build, as in r51.
 Revision B
 ----------
 
-Its recipe was still running when this record was written.
+.. code-block:: text
+
+   wide run: 65536 patterns, 270 endpoints differ, 82 patterns kept for the search
+   rectified at _034791_ (driver _114023_) by _001536_, 59 new cells
+   rectified at _024340_ (driver _102450_) by _024338_, 3 new cells
+   cells added: 62, removed: 16
+   patched netlist, fresh patterns: 0 endpoints differ
+   ECO: 62 cells added, 16 removed, 16 nets dropped
+   ECO: 125 nets to route again
+
+The ECO routed to 0 violations, and its fill kept the base's TopMetal
+fill whole and redrew Metal1 to Metal5 in 116 to 1,496 grid cells around
+the changes (251,665 pieces). Sign-off of ``signoff/pelotas_dse_revb.toml``
+failed one check:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 175 s
+   FAIL  electrical   13 of 19 items passed, 231 s
+           fail fanout/func/slow_1p08V_125C: 3 pins over; worst fanout9279/X 10 (at most 8), input7532/X 9 (at most 8)
+   PASS  slack        42 of 42 items passed, 241 s
+   PASS  frozen       11 of 11 items passed, 255 s
+
+The same pins fail in every mode and corner. Sign-off's fanout report
+lists four: ``fanout13519/X`` with 12 loads, ``fanout9279/X`` with 10,
+``input7532/X`` and ``input7533/X`` with 9. The base passes the same check,
+so the extra loads are the patch's: 2 of the 10 loads of ``fanout9279`` and
+4 of the 9 of ``input7532`` are its new cells (``revb_eco_*``), which
+``scripts/eco_patch.py`` connects to base nets of the right value near the
+replaced gate with no regard to their fanout. Revision B's slack at slow is
++0.315 ns for setup and +0.066 ns for hold at fast.
+
+A patch finder that reuses a net only with room for two more loads was
+tried on r67's revision-B netlists (core 12): it still left two nets over
+the limit and one endpoint differing on the final check, and it was not
+kept. The miss stands in ``signoff/pending`` with its figure.
+
+The whole verdict:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2387 s
+   SIGNOFF FAIL pelotas_dse_revb (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+   PASS 79 standard cells changed, budget 300
+
+Revision B's own checks after the cell budget (scan shift, the TopVia1 to
+TopMetal2 comparison, fill density and fill-aware timing) were still
+running when this record was written, and their results are not in it.
 
 Hand-off views
 --------------
@@ -178,7 +225,7 @@ HANDOFF_REV=base`` on this build, cores 8 to 14: check-views PASS, 19 of
 19 views, the slow SPEF equal to sign-off's but for ``*DATE``, flat timing
 from the views equal to sign-off's (setup 2.1272 ns, hold 0.1403 ns at
 typical), and ``clk`` to ``m_rec_tdata[0]`` at 1 fF 1.258 / 1.861 /
-2.930 ns at fast / typ / slow. Revision B's views were not yet built. The views were not compared
+2.930 ns at fast / typ / slow. Revision B's views were not built, since it is not signed off. The views were not compared
 arc by arc with 1.2's (``make compare-arcs``), whose views this machine
 does not hold.
 

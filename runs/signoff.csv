@@ -4,36 +4,36 @@ pelotas_dse,bench_frame_height,1024
 pelotas_dse,bench_frame_width,1024
 pelotas_dse,bench_lanes,2
 pelotas_dse,bench_wide_frame_cycles,69617
-pelotas_dse,cell_area_um2,887174
+pelotas_dse,cell_area_um2,888140
 pelotas_dse,core_area_um2,3.3307e+06
 pelotas_dse,die_area_um2,3.41196e+06
-pelotas_dse,excepted_endpoints,3616
+pelotas_dse,excepted_endpoints,3612
 pelotas_dse,exceptions,7
 pelotas_dse,frame_cycle_margin,2167
-pelotas_dse,hold_slack_ns,0.048268
+pelotas_dse,hold_slack_ns,0.06589
 pelotas_dse,max_delays_ns,48.333
 pelotas_dse,period_ns,8.333
-pelotas_dse,power_mw,50.1851
-pelotas_dse,setup_slack_ns,0.447264
-pelotas_dse,synth_cells,54524
-pelotas_dse,timed_endpoints,31539
-pelotas_dse,wire_length_um,3.24107e+06
+pelotas_dse,power_mw,49.4892
+pelotas_dse,setup_slack_ns,0.314113
+pelotas_dse,synth_cells,90191
+pelotas_dse,timed_endpoints,31625
+pelotas_dse,wire_length_um,3.14946e+06
 pelotas_dse_revb,bench_frame_cycles,1.0842e+06
 pelotas_dse_revb,bench_frame_height,1024
 pelotas_dse_revb,bench_frame_width,1024
 pelotas_dse_revb,bench_lanes,2
 pelotas_dse_revb,bench_wide_frame_cycles,69619
-pelotas_dse_revb,cell_area_um2,887078
+pelotas_dse_revb,cell_area_um2,888428
 pelotas_dse_revb,core_area_um2,3.3307e+06
 pelotas_dse_revb,die_area_um2,3.41196e+06
-pelotas_dse_revb,excepted_endpoints,3614
+pelotas_dse_revb,excepted_endpoints,3610
 pelotas_dse_revb,exceptions,7
 pelotas_dse_revb,frame_cycle_margin,2167
-pelotas_dse_revb,hold_slack_ns,0.048065
+pelotas_dse_revb,hold_slack_ns,0.065907
 pelotas_dse_revb,max_delays_ns,48.333
 pelotas_dse_revb,period_ns,8.333
-pelotas_dse_revb,power_mw,50.1832
-pelotas_dse_revb,setup_slack_ns,0.407156
-pelotas_dse_revb,synth_cells,54363
-pelotas_dse_revb,timed_endpoints,31533
-pelotas_dse_revb,wire_length_um,3.24092e+06
+pelotas_dse_revb,power_mw,49.4865
+pelotas_dse_revb,setup_slack_ns,0.315287
+pelotas_dse_revb,synth_cells,90202
+pelotas_dse_revb,timed_endpoints,31619
+pelotas_dse_revb,wire_length_um,3.15515e+06
