@@ -140,7 +140,8 @@ cells and then the one nearest the registers wins. The differing endpoints
 are taken one top-level unit at a time, with the other units' differences
 set aside. A unit with one differing endpoint, such as ``hrdata[0]`` for the
 ``ID`` byte, is rectified at that endpoint's own input net, because a search
-through its whole read multiplexer takes far too long.
+through its whole read multiplexer had not ended when its run was stopped
+8 minutes in (r67).
 
 The loads of the rectified net move to the copy, and the script sweeps what
 is left without loads. A register that only the base has is removed when

@@ -677,6 +677,16 @@ noted; WNS and TNS in ns.
      - 0 (route)
      -
      - ``r67_first_13_build.rst``
+   * - r68
+     - ``6e32b9a``, ``ccd114b``
+     - tests of the three 1.3 faults: bench runs ``masters``, ``powerup``, ``seeds seed=3`` and the ``ID`` check fail on the old RTL and pass on the mended one; ``make powerup`` FAIL before, PASS after; ``make signoff`` seen failing on a SIGNOFF OPEN verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r68_fault_tests.rst``
    * - r69
      - ``b0f0951``, ``3be80fa``
      - release 1.3: ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (fast-forwarded before its timing ECO): base SIGNOFF PASS (29 passed), own checks PASS; the run was cut off before revision B, whose recipe then ran on the same build: revision B SIGNOFF FAIL, 29 passed, failed electrical (4 pins over the fanout limit from the ECO patch's new cells), setup +0.315 ns, hold +0.066 ns, 79 cells changed

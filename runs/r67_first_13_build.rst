@@ -156,7 +156,9 @@ about one pattern in 8,000, and none of the 4,096 patterns showed it.
 With 65,536 patterns 230 endpoints differ, ``hrdata[0]`` among them, but
 the search then took a partial labeler point that left 276 endpoints
 differing, and a search over the whole read multiplexer of ``hrdata[0]``
-did not end in 20 minutes. ``scripts/eco_patch.py`` (``b0f0951``) now runs
+had not ended when the run was stopped, 8 minutes after its start (a
+second try, with the wide run and the unit grouping below, was stopped in
+the same search 3 minutes after it began). ``scripts/eco_patch.py`` (``b0f0951``) now runs
 65,536 patterns first and keeps four patterns of each differing endpoint
 for the search, takes the differing endpoints one top-level unit at a
 time, rectifies a unit with a lone endpoint at that endpoint's own input

@@ -49,13 +49,13 @@ The base
    * - global and detailed route, final report
      - 49 min
      - detailed route 0 violations (2,121 s)
-   * - sign-off's extraction and timing ECO
-     - 20 min
+   * - sign-off's extraction, timing ECO, report and GDS
+     - 23 min
      - start +0.21 / -0.01 ns; 6 new buffers made ``buf_4``, 2 buffers
        beside ``CP_REF``'s address pins, 71 hold buffers, 166 nets routed
        again, 0 violations after 368 s
    * - fill
-     - 2 min
+     - 90 s
      - 251,789 pieces
    * - sign-off of ``signoff/pelotas_dse.toml``
      - 51 min

@@ -487,8 +487,9 @@ class Eco:
             self.say("endpoints still differing: %d" % len(differences))
 
     def endpoint_point(self, key, others):
-        """A lone endpoint is rectified at its own input net. Searching its
-        whole cone for an earlier point takes hours on a wide read mux."""
+        """A lone endpoint is rectified at its own input net. A search of
+        its whole cone, hrdata[0]'s read multiplexer, had not ended when
+        its run was stopped 8 minutes in (r67)."""
         base_ends, revised_ends = self.base.endpoints(), self.revised.endpoints()
         point, root = base_ends[key], revised_ends[key]
         if not self.base.logic_driver(point) or not isinstance(root, int):
