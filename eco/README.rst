@@ -176,8 +176,11 @@ Layout steps
 locations, calls the patch finder, and applies the patch between
 ``global_route -start_incremental`` and ``-end_incremental``. The global
 routes of the base are stored in its database, so only the touched nets are
-routed again. New cells start where the replaced gate stood, and
-``detailed_placement`` legalizes them while every cell of the base is
+routed again. New cells start where the replaced gate stood. A net that
+the patch connects and that then has more than 8 loads (the Liberty's
+default fanout limit; antenna diodes aside) gives the loads over 7 to a new
+``sg13g2_buf_4`` (``revb_eco_fanout_N``) on that net: the new cells' pins
+first, then the base pins nearest to them. ``detailed_placement`` legalizes them while every cell of the base is
 locked. Every net whose pins changed or moved loses its wire, and
 ``detailed_route`` routes those nets. Antenna repair and another detailed
 route follow only if ``check_antennas`` finds a violation, with the base

@@ -2,8 +2,9 @@
 
 # Runs in the flow variant "revb", on 6_0_base.odb and .sdc (copies of the base
 # routed database) and on the revision-B netlist 1_2_yosys.v of the same
-# folder. scripts/eco_patch.py finds the patch, and this script places and
-# routes it and writes 6_1_fill.odb for the stock final report and GDS steps.
+# folder. scripts/eco_patch.py finds the patch, and this script splits the
+# nets that the patch takes over the fanout limit, places and routes it, and
+# writes 6_1_fill.odb for the stock final report and GDS steps.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 set_thread_count $::env(NUM_CORES)
@@ -169,6 +170,118 @@ foreach inst $new_cells {
         error "ECO: no place for [$inst getName]"
     }
 }
+
+# The patch reuses base nets as the new cells' inputs, whatever their loads,
+# and on the first 1.3 layout (r69) three of them went over the Liberty's
+# default_max_fanout of 8: fanout9279/X with 10 loads, input7532/X and
+# input7533/X with 9. Each net that the patch connects and that now has
+# n > 8 loads gives n - 7 of them to a new sg13g2_buf_4 on the net: the new
+# cells' pins first, then the base pins nearest to those. The net keeps 7
+# loads and the buffer. Antenna diodes are no loads, as sign-off counts them.
+# A clock net, a net driven by a port, or more than 15 loads stops the ECO.
+set max_fanout 8
+set fanout_buffer sg13g2_buf_4
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+proc centre {iterms default} {
+    if {[llength $iterms] == 0} {
+        return $default
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+set new_names [dict create]
+foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+}
+set patched_nets {}
+foreach net $resolved {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend patched_nets $net
+    }
+}
+set split 0
+set moved 0
+foreach net [lsort -unique $patched_nets] {
+    set loads [signal_loads $net]
+    set outputs 0
+    set driver_port 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        } else {
+            set driver_port 1
+        }
+    }
+    set count [expr {[llength $loads] + $outputs}]
+    if {$count <= $max_fanout} continue
+    if {$driver_port || $count > 2 * $max_fanout - 1 || [$net getSigType] eq "CLOCK"} {
+        error "ECO: net [$net getName] has $count loads, over the limit of $max_fanout, and is not split here"
+    }
+    set driver_location {0 0}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_location [[$iterm getInst] getLocation]
+        }
+    }
+    set take [expr {$count - $max_fanout + 1}]
+    set new_loads {}
+    set base_loads {}
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            error "ECO: net [$net getName] has $count loads, a clock pin among them"
+        }
+        if {[dict exists $new_names [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
+        } else {
+            lappend base_loads $iterm
+        }
+    }
+    set chosen [lrange $new_loads 0 [expr {$take - 1}]]
+    if {[llength $chosen] < $take} {
+        # base pins nearest to the centre of the new ones
+        lassign [centre $chosen $driver_location] cx cy
+        set ranked {}
+        foreach iterm $base_loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend ranked [list [expr {abs($x - $cx) + abs($y - $cy)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
+        }
+        foreach entry [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+            if {[llength $chosen] >= $take} break
+            lappend chosen [lindex $entry 2]
+        }
+    }
+    set name revb_eco_fanout_$split
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $fanout_buffer] $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out_net
+    lassign [centre $chosen $driver_location] cx cy
+    foreach iterm $chosen {
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    utl::report "ECO: [$net getName] had $count loads; $name takes $take of them"
+    incr split
+    incr moved $take
+}
+utl::report "ECO: $split nets over the fanout limit of $max_fanout split, $moved loads moved"
 global_connect
 
 # only new cells move
