@@ -1,6 +1,7 @@
 // Unit test of the record FIFO: run records that keep coming for a few
 // cycles after rec_hold, end records through valid/ready, the summary with
-// tlast, random sink stalls, and the stream held still while not ready
+// tlast (with its overflow, stream and chain error flags), random sink
+// stalls, and the stream held still while not ready
 `timescale 1ns/1ps
 module rec_out_tb;
 
@@ -35,6 +36,7 @@ module rec_out_tb;
     reg  [9:0]  labels_used;
     reg         overflow;
     reg         stream_error;
+    reg         chain_error;
     wire        rec_hold;
     wire [63:0] m_rec_tdata;
     wire        m_rec_tvalid;
@@ -56,6 +58,7 @@ module rec_out_tb;
         .labels_used  (labels_used),
         .overflow     (overflow),
         .stream_error (stream_error),
+        .chain_error  (chain_error),
         .rec_hold     (rec_hold),
         .m_rec_tdata  (m_rec_tdata),
         .m_rec_tvalid (m_rec_tvalid),
@@ -189,8 +192,9 @@ module rec_out_tb;
             labels_used = $random(seed);
             overflow = $random(seed);
             stream_error = $random(seed);
-            expected[wr_index] = {1'b1, 2'd3, overflow, stream_error, regions, labels_used, 24'd0,
-                                  frames_seen[15:0]};
+            chain_error = $random(seed);
+            expected[wr_index] = {1'b1, 2'd3, overflow, stream_error, regions, labels_used, chain_error,
+                                  23'd0, frames_seen[15:0]};
             wr_index = wr_index + 1;
             res_done = 1'b1;
             @(posedge clk);
@@ -230,6 +234,7 @@ module rec_out_tb;
         labels_used = 10'd0;
         overflow = 1'b0;
         stream_error = 1'b0;
+        chain_error = 1'b0;
         m_rec_tready = 1'b0;
         repeat (3) @(posedge clk);
         #1 rst_n = 1'b1;
