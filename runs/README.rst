@@ -689,7 +689,7 @@ noted; WNS and TNS in ns.
      - ``r68_fault_tests.rst``
    * - r69
      - ``b0f0951``, ``3be80fa``
-     - release 1.3: ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (fast-forwarded before its timing ECO): base SIGNOFF PASS (29 passed), own checks PASS; the run was cut off before revision B, whose recipe then ran on the same build: revision B SIGNOFF FAIL, 29 passed, failed electrical (4 pins over the fanout limit from the ECO patch's new cells), setup +0.315 ns, hold +0.066 ns, 79 cells changed
+     - release 1.3: ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone (fast-forwarded before its timing ECO): base SIGNOFF PASS (29 passed), own checks PASS; the run was cut off before revision B, whose recipe then ran on the same build: revision B SIGNOFF FAIL, 29 passed, failed electrical (3 pins over the fanout limit from the ECO patch's new cells), setup +0.315 ns, hold +0.066 ns, 79 cells changed
      - +0.314
      - 0
      - +0.066
@@ -717,3 +717,23 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r71_ci.rst``
+   * - r72
+     - ``154d00a``
+     - revision B's ECO and sign-off on r69's base, with the fanout split: SIGNOFF PASS (31 passed), own checks PASS; 3 nets split, 82 cells changed
+     - +0.315
+     - 0
+     - +0.066
+     -
+     - 0
+     - 888,472 um2 cells
+     - ``r72_revb_fanout.rst``
+   * - r74
+     - ``154d00a``
+     - one-net fill probe on r69's base: sign-off 1.6d still reads no fill (14.122 fF with and without the fill object)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r74_fill_probe.rst``

@@ -191,9 +191,11 @@ failed one check:
    PASS  slack        42 of 42 items passed, 241 s
    PASS  frozen       11 of 11 items passed, 255 s
 
-The same pins fail in every mode and corner. Sign-off's fanout report
-lists four: ``fanout13519/X`` with 12 loads, ``fanout9279/X`` with 10,
-``input7532/X`` and ``input7533/X`` with 9. The base passes the same check,
+The same pins fail in every mode and corner: ``fanout9279/X`` with 10
+loads, ``input7532/X`` and ``input7533/X`` with 9. Sign-off's raw fanout
+report also lists ``fanout13519/X`` with 12, of which 7 are antenna diodes;
+sign-off counts diodes as no fanout (its note), and the base has the same
+net, so that pin does not fail. The base passes the same check,
 so the extra loads are the patch's: 2 of the 10 loads of ``fanout9279`` and
 4 of the 9 of ``input7532`` are its new cells (``revb_eco_*``), which
 ``scripts/eco_patch.py`` connects to base nets of the right value near the
