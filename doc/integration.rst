@@ -40,7 +40,8 @@ delivers each to its port only. The port budgets below count from the mean
 clock arrival at the block's registers, which the chip's tree must allow
 for. Sign-off's mean arrivals after the port, by release (runs r31, which
 r34 rebuilt identically, r51, r60 with r62's report items for 1.2's
-typical and fast ``hclk`` and typical ``clk``, and r69):
+typical and fast ``hclk`` and typical ``clk``, and r73, which r69's
+figures equal):
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +189,7 @@ The fill is floating metal and adds capacitance that the hand-off SPEF and
 timing models do not hold, because they are extracted from the database,
 which has no fill, as sign-off extracts it. The project's own measurement
 with the fill as grounded metal, an upper bound (``make fill-timing``, run
-r69), gives the change on the signed-off layout:
+r73), gives the change on the signed-off base layout:
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +213,7 @@ r69), gives the change on the signed-off layout:
 A chip that times the block flat with the hand-off SPEF should allow the
 block's ``clk`` insertion up to 0.05 ns later at slow and 0.02 ns at fast
 than the views give, and inside the block up to 0.15 ns less setup slack
-(revision B's change not measured in r69's record).
+(revision B: +0.314 ns without and +0.161 ns with the fill, r73).
 
 Supplies
 --------
@@ -486,7 +487,7 @@ at run time, and software tells them apart by the revision byte of ``ID``
 Known limits
 ------------
 
-- Release 1.3's revisions were signed off on the layouts of run r69, built
+- Release 1.3's revisions were signed off on the layouts of run r73, built
   from a clean checkout; releases 1.0, 1.1 and 1.2 stay buildable from the
   tags ``v1.0``, ``v1.1`` and ``v1.2``.
 - The static IR figures depend on the chip feeding the TopMetal2 strap

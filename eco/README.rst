@@ -97,10 +97,10 @@ as the flow variant ``revb``. It reads the base database and never writes it.
 The targets live in ``eco/revb.mk``. ``REVB_BASE_ODB`` names the base
 database (default ``build/flow/results/ihp-sg13g2/pelotas_dse/base/6_final.odb``,
 with its ``.sdc`` beside it), ``REVB_WORK`` the work folder and
-``REVB_CORES`` the threads (4). The first trial ran on a kept copy of the
-run r10 layout::
+``REVB_CORES`` the threads (4). Another base database, a kept run's copy
+for instance, is named on the command line::
 
-   make revb-eco REVB_BASE_ODB=/var/cache/pelotas_dse/r10/results/ihp-sg13g2/pelotas_dse/base/6_final.odb
+   make revb-eco REVB_BASE_ODB=KEPT/results/ihp-sg13g2/pelotas_dse/base/6_final.odb
 
 Finding the patch
 ~~~~~~~~~~~~~~~~~
@@ -121,12 +121,13 @@ An endpoint differs when its value over the patterns differs between the
 netlists. Some differences are too rare for 4,096 patterns: the revision
 byte of ``ID`` shows only in a read of address 0x000, about one pattern in
 8,000. A first run of 65,536 patterns finds the endpoints that differ, and
-four patterns of each join the search's own. On the r10 layout, 162 endpoints differ, all in the labeler
-(``state``, ``own_root``, ``first_label``, ``hot0``, ``hot1`` and the write
-words). The script then looks for one base net in the fan-in of every
-differing endpoint that, given the value of some revision-B net, makes all
-endpoints agree. That is the point where the two designs part. On r10 it is
-the output of ``_58379_``, the gate that forms ``touch`` from the here,
+four patterns of each join the search's own. On the 1.3 base (r73), 270
+endpoints differ: ``hrdata[0]`` of the AHB registers and 269 in the
+labeler (``chain_error``, ``final_addr``, ``first_label`` and others). The
+script then looks for one base net in the fan-in of every differing
+endpoint that, given the value of some revision-B net, makes all endpoints
+agree. That is the point where the two designs part. In the labeler it is
+the output of ``_102450_``, the gate that forms ``touch`` from the here,
 before and after terms, and the revision-B net is the direct term alone.
 
 The cone of the chosen revision-B net is copied into the base until it
@@ -151,7 +152,7 @@ scan input). Finally the patched netlist is compared with revision B on 65,536
 fresh patterns, and every endpoint must agree. The equivalence check of
 ``signoff`` then proves it.
 
-The patch for r10 has four new cells and removes six:
+The patch for the 1.3 base (r73) has 62 new cells and removes 16:
 
 .. list-table::
    :header-rows: 1
@@ -159,14 +160,21 @@ The patch for r10 has four new cells and removes six:
 
    * - cells
      - change
-   * - ``revb_eco_0`` to ``revb_eco_3`` (two ``inv_1``, ``nand2_1``, ``o21ai_1``)
-     - the direct term of ``touch`` from ``s1_bits`` and ``lane_bits[14]``,
-       driving ``_58381_`` in place of ``_58379_``
-   * - ``_58379_``, ``_58373_``, ``_58375_``, ``_58378_``
-     - removed, the old ``touch`` gate and its here, before and after terms
-   * - ``lane_bits[15][1]``, ``_69976_``
-     - removed, the dead flop and its enable mux. Scan chain 2 runs from
-       ``lane_start[7]`` straight to ``s1_last`` and is 795 flops long.
+   * - 59 of the ``revb_eco_*`` cells
+     - a copy of revision B's read multiplexer for ``hrdata[0]``, which
+       carries the revision byte of ``ID``, driving the net of ``_114023_``
+   * - ``_114007_`` to ``_114023_`` (ten gates)
+     - removed, the base's read multiplexer for that bit, left without loads
+   * - 3 of the ``revb_eco_*`` cells
+     - the direct term of ``touch``, in place of ``_102450_``
+   * - ``_102450_``, ``_102448_``, ``_102442_``, ``_102439_``
+     - removed, the old ``touch`` gate and the gates that fed it
+   * - ``lane_bits[15][1]``, ``_122172_``
+     - removed, the dead flop and its enable mux; its scan chain is joined
+       around it
+
+The ECO then adds three ``buf_4`` (``revb_eco_fanout_0`` to ``_2``) for
+the fanout limit, below, and its antenna repair one diode.
 
 Layout steps
 ~~~~~~~~~~~~
@@ -202,13 +210,16 @@ the revision-B synthesis as ``synth`` and the ECO database and GDS, so
 compares the layout with the base database (``-D base_odb=FILE``) and keeps
 the outline, the pins and their order, the ports, the placement and the
 clock tree, and every shape from ``TopVia1`` up, where the upper power grid
-lies. Its ``except`` list names the six removed cells, and it holds only for
-the r10 patch. After an ECO on another base database, the list must be
+lies. Its ``except`` list names the 16 cells that the 1.3 patch removes
+(r73). After an ECO on another base database, the list must be
 taken again from ``eco_removed`` in the variant's
 ``objects/.../eco_revb/patch.tcl``, since the gate names may differ.
 
 Results
 -------
+
+Release 1.3, from ``make signoff RECORD=--record`` on a clean clone (run
+r73), and ``make revb-model`` (run r75):
 
 .. list-table::
    :header-rows: 1
@@ -220,27 +231,22 @@ Results
      - exhaustive 4 x 8, 4-connected: 3,111,696 masks, 0 mismatches.
        1,000 random closed masks, 0 mismatches. Staircase, diamonds and
        corner touch pass (8-connected 1 region, 4-connected 2 regions).
-       ``PASS``. The ``c20`` expected summary holds 2 regions, 2 labels.
-   * - ``make revb-bench``
-     - lock, design and bench pass, 14 of 14 bench items. ``c20`` passes
-       with 19 records.
-   * - revision-B cases on the base labeler
-     - bench fails, 9 of 14 items (below)
-   * - patched bench, 8-connected cases, base labeler
-     - bench passes, 14 of 14 items
-   * - ``make revb-eco`` on the r10 layout (run r17)
-     - 162 endpoints differ and one point explains them. 4 cells added and
-       6 removed, routed to 0 violations with no antenna violation, 15
-       minutes from synthesis to GDS.
+       ``PASS``. The ``c20`` expected summary holds 2 regions, 2 labels
+       (r75).
+   * - ``make revb-eco``
+     - 270 endpoints differ; two rectification points (59 and 3 new
+       cells), 16 cells removed, 0 endpoints differing on 65,536 fresh
+       patterns; three nets split for the fanout limit; routed with 0
+       violations (r73)
    * - ``make revb-check``
-     - ``PASS``, 10 standard cells changed, budget 300
-   * - ``make revb-signoff`` on the r10 layout
-     - lock, design, bench, frozen and equiv pass. equiv proves 6,681
-       registers, 103 outputs and 3,132 macro inputs equal to revision B.
-   * - ``make revb-scan``
-     - all nine chains pass, chain 2 with 795 flops
-   * - ``make test-eco-cells``, ``make test-eco-patch``
-     - 4 of 4 and 2 of 2 pass, each failing case failing as it must
+     - ``PASS``, 82 standard cells changed (66 added with one antenna
+       diode, 16 removed), budget 300 (r73)
+   * - ``signoff/pelotas_dse_revb.toml``
+     - SIGNOFF PASS, 30 checks, bench 16 of 16 items, equiv and frozen
+       among them (r73)
+   * - ``make revb-scan``, ``make revb-top-check``
+     - all nine chains pass; TopVia1 to TopMetal2 with their fill as the
+       base's (r73)
 
 The bench compares every record of a frame with the expected file, the run
 records, end records and the summary with its region count, so ``c20``
@@ -254,8 +260,8 @@ checks the split directly. The verdict lines of ``make revb-bench``::
 The check fails on the base labeler
 -----------------------------------
 
-We applied the patch into a scratch copy, put the base ``rtl/labeler.v``
-back, and ran the revision-B bench on it:
+The revision-B bench on the base labeler: the patch applied into a
+scratch copy, with the base ``rtl/labeler.v`` put back:
 
 .. code-block:: sh
 
@@ -279,13 +285,10 @@ runs use frames without a corner contact and pass::
 Not run
 -------
 
-On revision B, lock, design and bench were run on the RTL, and equiv,
-frozen, placement, structure, antenna and routing on the ECO of the r10
-layout (run r17). Coverage, mutants, gate simulation, the ``rtl`` check,
-crossings, timing, power, IR drop, DRC and LVS were not run. The ECO has not
-run on the closed base database yet, and its ``[frozen]`` exceptions will
-have to be taken again from that run's patch. The tick-by-tick model
-(``model/labeling_rule.py``) was not run again in the copy. The patch leaves
-it unchanged, and the base ``make model`` already checks it in both
-revisions. The 4-connected exhaustive check covers 4 x 8 masks, and the
-larger ``--full`` sets of the tick model were not run.
+The tick-by-tick model (``model/labeling_rule.py``) was not run again in
+the copy. The patch leaves it unchanged, and the base ``make model``
+already checks it in both revisions. The 4-connected exhaustive check
+covers 4 x 8 masks, and the larger ``--full`` sets of the tick model were
+not run. The bench on the base labeler above, and the verdict lines of
+``make revb-bench``, come from an earlier release's copy and were not run
+again for 1.3.

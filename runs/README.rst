@@ -737,3 +737,23 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r74_fill_probe.rst``
+   * - r73
+     - ``154d00a``
+     - release 1.3: ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone, no fast-forward: base SIGNOFF PASS (29 passed), revision B SIGNOFF PASS (30 passed), own checks PASS on both, ``make signoff PASS``; the base's sign-off figures equal r69's; hand-off views of both revisions built, check-views PASS
+     - +0.314
+     - 0
+     - +0.066
+     -
+     - 0
+     - 888,140 um2 cells
+     - ``r73_make_signoff.rst``
+   * - r75
+     - ``837e3f6``
+     - ``make revb-model``: exhaustive 4 x 8 and 1,000 random masks 4-connected, 0 mismatches; PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r75_revb_model.rst``

@@ -1,0 +1,128 @@
+r73: release 1.3, ``make signoff`` from a clean clone, both revisions
+=====================================================================
+
+A fresh clone of ``154d00a`` with an empty ``build/`` (a link to an empty
+folder), cores 0 to 7, started at 20:08 UTC and not touched while it ran:
+
+.. code-block:: text
+
+   make signoff RECORD=--record NUM_CORES=8
+
+``154d00a`` holds the revision-B ECO's fanout split (``6e1f04e``) and the
+``signoff/pending`` without the revision-B fanout row. The commits after it
+change the run records, the README, the integration notes, eco/README and
+the ``rec_out`` unit bench, none of which the build or sign-off reads.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+   * - synthesis, floorplan, placement
+     - 20:17
+   * - clock tree, global route
+     - 20:29
+   * - detailed route, fill cells, final report
+     - 20:58
+   * - timing ECO, its report and GDS
+     - 21:12
+   * - fill, base sign-off (``drc`` last, 2,656 s)
+     - about 21:59
+   * - base own checks
+     - about 22:05
+   * - revision-B synthesis, ECO, report and GDS
+     - 22:29
+   * - revision-B fill, sign-off (``drc`` last, 2,353 s), own checks
+     - 23:24
+
+The verdicts
+------------
+
+.. code-block:: text
+
+   base: SIGNOFF PASS pelotas_dse: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   revb: SIGNOFF PASS pelotas_dse_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   make signoff PASS (both verdicts SIGNOFF PASS, own checks PASS)
+
+Base
+----
+
+Every figure of the base's ``report.json`` equals r69's, except
+``rtl_simulation_s`` (37.6 s against 48.5 s): setup +0.314 ns, hold +0.240
+/ +0.140 / +0.066 ns, 42,665 logic cells, 90,191 synthesis cells,
+888,140 um2 of cells, 49.49 mW, IR drop 0.304%, clock-pin slew 109.9 ps,
+port skew 0.225 ns. The timing ECO made the same repairs as r69's (6
+buffers made ``buf_4``, 2 macro-pin buffers, 71 hold buffers, 166 nets
+routed again with 0 violations). The own checks (scan shift, reset
+simulation, floorplan targets with 56.63% utilization, fill density, fill
+timing) all pass; fill timing:
+
+.. code-block:: text
+
+   setup slack, slow                  >= 0         0.3141    0.1603   -0.1538  PASS
+   hold slack, fast                   >= 0         0.0659    0.0653   -0.0006  PASS
+   FILL TIMING PASS
+
+Revision B
+----------
+
+The patch finder found r69's patch (270 endpoints differ; rectified at the
+nets of ``_114023_`` with 59 new cells and ``_102450_`` with 3; 16 cells
+removed; 0 endpoints differ on 65,536 fresh patterns), and the ECO split the
+three nets of r72:
+
+.. code-block:: text
+
+   ECO: net7531 had 9 loads; revb_eco_fanout_0 takes 2 of them
+   ECO: net7532 had 9 loads; revb_eco_fanout_1 takes 2 of them
+   ECO: net9269 had 10 loads; revb_eco_fanout_2 takes 3 of them
+   ECO: 3 nets over the fanout limit of 8 split, 7 loads moved
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 201 s
+   PASS  electrical   19 of 19 items passed, 223 s
+   PASS  slack        42 of 42 items passed, 234 s
+   PASS  frozen       11 of 11 items passed, 285 s
+   PASS  lvs          12 of 12 items passed, 920 s
+   PASS  gatesim      24 of 24 items passed, 1868 s
+   PASS  drc          3 of 3 items passed, 2353 s
+   SIGNOFF PASS pelotas_dse_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures: setup +0.314 ns (0.314493), hold +0.240 / +0.140 / +0.066 ns,
+65 cells added and 16 removed, 209 nets routed again, 49.49 mW. The own
+checks: 82 standard cells changed (66 added with the antenna diode, 16
+removed; budget 300), scan shift through the nine chains, TopVia1 to
+TopMetal2 with their fill as the base's, and fill timing (setup +0.1606 ns,
+hold at fast +0.0653 ns with the fill), all PASS.
+
+r72 ran the same ECO on r69's build and differs slightly: 206 nets routed
+again against 209 here, setup +0.3148 against +0.3145 ns, hold at fast
+0.065890 against 0.065892 ns. The patch and the split are the same; the
+cause of the routing difference was not traced.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_REV=base HANDOFF_JOBS=4`` and ``make check-views
+HANDOFF_REV=base`` (cores 8 to 11, while revision B ran), then ``make
+handoff HANDOFF_ODB=<revision B's 6_final.odb> HANDOFF_REV=revb
+HANDOFF_JOBS=7`` and ``make check-views HANDOFF_REV=revb`` (cores 8 to 14),
+each against its own sign-off run of r73:
+
+.. code-block:: text
+
+   check-views PASS        (base)
+   check-views PASS        (revb)
+
+Each timing view is written in an OpenROAD session of its own, one mode
+and corner each (``flow/handoff.mk``). The views were not compared arc by
+arc with release 1.2's, which this machine does not hold.
+
+The layout is r69's; its pictures are ``r69_filled_layout.png`` and
+``r69_sram_edge.png``. ``r73_revb_eco.png`` shows the metal around most of
+revision B's new cells (Metal1 to Metal3 with their fill, x 1700 to 1790 um,
+y 20 to 110 um, where 62 of the 65 new cells stand).
