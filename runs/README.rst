@@ -757,3 +757,13 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r75_revb_model.rst``
+   * - r76
+     - ``6e6c619``
+     - the release bars: ``make signoff-base`` and ``make signoff-revb`` with ``RELEASE=--release`` side by side on r73's build: SIGNOFF PASS for both (30 and 31 passed, nothing open), own checks PASS
+     - +0.314
+     - 0
+     - +0.066
+     -
+     - 0
+     - 888,140 um2 cells
+     - ``r76_release.rst``
