@@ -99,6 +99,15 @@ removed; budget 300), scan shift through the nine chains, TopVia1 to
 TopMetal2 with their fill as the base's, and fill timing (setup +0.1606 ns,
 hold at fast +0.0653 ns with the fill), all PASS.
 
+The split's guard was seen to stop the ECO once, afterwards, in a scratch
+script made of ``flow/eco_revb.tcl``'s lines from the patch to the split,
+run on this build's base database and patch (core 14), with the limit set
+to 4 in place of 8; with 8 the same script gives the three splits above:
+
+.. code-block:: text
+
+   Error: t3.tcl, 244 ECO: net net7531 has 9 loads, over the limit of 4, and is not split here
+
 r72 ran the same ECO on r69's build and differs slightly: 206 nets routed
 again against 209 here, setup +0.3148 against +0.3145 ns, hold at fast
 0.065890 against 0.065892 ns. The patch and the split are the same; the
