@@ -767,3 +767,13 @@ noted; WNS and TNS in ns.
      - 0
      - 888,140 um2 cells
      - ``r76_release.rst``
+   * - r77
+     - ``f2b6a48``
+     - CI from a clean clone (``.ci/run`` under ``env -i``, HOME an empty folder, cores 0-7, machine otherwise idle): exit 0 in 1,155 s; function 5 passed, power-up PASS, early passed, check_floorplan all items passed (56.57%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r77_ci.rst``
