@@ -247,6 +247,10 @@ r73), and ``make revb-model`` (run r75):
    * - ``make revb-scan``, ``make revb-top-check``
      - all nine chains pass; TopVia1 to TopMetal2 with their fill as the
        base's (r73)
+   * - ``make test-eco-patch``
+     - 3 of 3 cases as they must be: the real pair passes, the case
+       without locations and the few-pattern case are rejected by the
+       final check (r67, on the 1.3 base)
 
 The bench compares every record of a frame with the expected file, the run
 records, end records and the summary with its region count, so ``c20``
@@ -291,4 +295,6 @@ already checks it in both revisions. The 4-connected exhaustive check
 covers 4 x 8 masks, and the larger ``--full`` sets of the tick model were
 not run. The bench on the base labeler above, and the verdict lines of
 ``make revb-bench``, come from an earlier release's copy and were not run
-again for 1.3.
+again for 1.3. ``make test-eco-cells`` was not run on the 1.3 databases,
+and no test of its own runs the fanout split of ``flow/eco_revb.tcl``;
+its guard was seen to stop the ECO once in a scratch script (r73).

@@ -727,16 +727,6 @@ noted; WNS and TNS in ns.
      - 0
      - 888,472 um2 cells
      - ``r72_revb_fanout.rst``
-   * - r74
-     - ``154d00a``
-     - one-net fill probe on r69's base: sign-off 1.6d still reads no fill (14.122 fF with and without the fill object)
-     -
-     -
-     -
-     -
-     -
-     -
-     - ``r74_fill_probe.rst``
    * - r73
      - ``154d00a``
      - release 1.3: ``make signoff RECORD=--record NUM_CORES=8`` from a clean clone, no fast-forward: base SIGNOFF PASS (29 passed), revision B SIGNOFF PASS (30 passed), own checks PASS on both, ``make signoff PASS``; the base's sign-off figures equal r69's; hand-off views of both revisions built, check-views PASS
@@ -747,6 +737,16 @@ noted; WNS and TNS in ns.
      - 0
      - 888,140 um2 cells
      - ``r73_make_signoff.rst``
+   * - r74
+     - ``154d00a``
+     - one-net fill probe on r69's base: sign-off 1.6d still reads no fill (14.122 fF with and without the fill object)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r74_fill_probe.rst``
    * - r75
      - ``837e3f6``
      - ``make revb-model``: exhaustive 4 x 8 and 1,000 random masks 4-connected, 0 mismatches; PASS

@@ -51,7 +51,8 @@ Sign-off
 
 Figures from ``report.json``: setup +0.315 ns at slow, hold +0.240 /
 +0.140 / +0.066 ns at slow / typ / fast, 65 cells added and 16 removed,
-206 nets routed again, 49.49 mW, IR drop 0.304%, 42,702 logic cells.
+206 nets routed again, 49.49 mW, IR drop 0.304%, 42,702 logic cells,
+888,472 um2 of cells, 0 router and 0 DRC violations.
 
 The own checks of revision B, all PASS:
 
@@ -72,3 +73,9 @@ count leaves it out (65). The removed cells are r69's 16, so the
 ``[frozen]`` except list of ``signoff/pelotas_dse_revb.toml`` is
 unchanged. This run was not recorded (no ``--record``): r73 repeats it
 from a clean clone.
+
+``r72_revb_eco.png``: Metal1 to Metal3 with their fill around the patch
+(x 1700 to 1790 um, y 20 to 110 um), the same window as r73's picture.
+
+.. image:: r72_revb_eco.png
+   :width: 480

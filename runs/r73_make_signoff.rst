@@ -54,7 +54,23 @@ Every figure of the base's ``report.json`` equals r69's, except
 ``rtl_simulation_s`` (37.6 s against 48.5 s): setup +0.314 ns, hold +0.240
 / +0.140 / +0.066 ns, 42,665 logic cells, 90,191 synthesis cells,
 888,140 um2 of cells, 49.49 mW, IR drop 0.304%, clock-pin slew 109.9 ps,
-port skew 0.225 ns. The timing ECO made the same repairs as r69's (6
+port skew 0.225 ns. The report items and figures behind the README's targets table, from
+the base's ``report.json``:
+
+.. code-block:: text
+
+   ir drop/VSS | 0.28217 % (at most 3), 3.39 mV at sram_clk_row0 (710.64, 275.55)
+   ir drop/VDD | 0.30433 % (at most 3), 3.65 mV at sram_clk_row0 (710.64, 272.667)
+   port_skew/func/slow_1p08V_125C/hclk | 0.018016 ns (at most 0.5), u_cdc.u_cfg.s_quiet[4]$_DFFE_PN0P_/CLK at 0.5766, mean 0.5946; 0 of 189 port registers over
+   port_skew/func/slow_1p08V_125C/clk | 0.2251 ns (at most 0.5), u_frame_ctrl.row[10]$_DFFE_PN0P_/CLK at 2.485, mean 2.26; 0 of 220 port registers over
+   mutants all | 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   mutants control | 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   coverage lines | 99.945 % (at least 90), 1822 of 1823 covered
+   coverage branches | 99.551 % (at least 90), 886 of 890 covered
+   bench_frame_cycles 1084201, bench_wide_frame_cycles 69617 (revision B 69619)
+   clock_slew_ps 109.9, router_violations 0, drc_violations 0
+
+The timing ECO made the same repairs as r69's (6
 buffers made ``buf_4``, 2 macro-pin buffers, 71 hold buffers, 166 nets
 routed again with 0 violations). The own checks (scan shift, reset
 simulation, floorplan targets with 56.63% utilization, fill density, fill
@@ -63,7 +79,12 @@ timing) all pass; fill timing:
 .. code-block:: text
 
    setup slack, slow                  >= 0         0.3141    0.1603   -0.1538  PASS
+   hold slack, slow                   >= 0         0.2404    0.2433   +0.0029  PASS
    hold slack, fast                   >= 0         0.0659    0.0653   -0.0006  PASS
+   hold slack, typ                    >= 0         0.1403    0.1392   -0.0011  PASS
+   clk clock-pin slew, typ            <= 0.150     0.1099    0.1072   -0.0027  PASS
+   clk register latency mean, slow    <= 2.5       2.2595    2.3091   +0.0496  PASS
+   clk register latency mean, fast    <= 1.4       0.9848    1.0037   +0.0189  PASS
    FILL TIMING PASS
 
 Revision B
@@ -93,7 +114,8 @@ three nets of r72:
    SIGNOFF PASS pelotas_dse_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Figures: setup +0.314 ns (0.314493), hold +0.240 / +0.140 / +0.066 ns,
-65 cells added and 16 removed, 209 nets routed again, 49.49 mW. The own
+65 cells added and 16 removed, 209 nets routed again, 49.49 mW, 0 router
+and 0 DRC violations. The own
 checks: 82 standard cells changed (66 added with the antenna diode, 16
 removed; budget 300), scan shift through the nine chains, TopVia1 to
 TopMetal2 with their fill as the base's, and fill timing (setup +0.1606 ns,
@@ -135,3 +157,6 @@ The layout is r69's; its pictures are ``r69_filled_layout.png`` and
 ``r69_sram_edge.png``. ``r73_revb_eco.png`` shows the metal around most of
 revision B's new cells (Metal1 to Metal3 with their fill, x 1700 to 1790 um,
 y 20 to 110 um, where 62 of the 65 new cells stand).
+
+.. image:: r73_revb_eco.png
+   :width: 480
