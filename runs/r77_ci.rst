@@ -19,4 +19,4 @@ exit 0 in 1,155 s (19 min 15 s).
 The early run passed lock, exceptions, constrained and sdc. r71's 26
 minutes were on a machine shared with r69's build; alone, the same CI
 stays under its 20-minute aim. The commits after ``f2b6a48`` change
-records only.
+records and eco/README only, which CI does not read.
