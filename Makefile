@@ -47,8 +47,46 @@ check-floorplan: place
 powerup:
 	tests/powerup/run.sh tests/cases/c04 build/powerup
 
-# continuous integration: function, power-up, flow through global placement, early constraints, floorplan targets
-ci: model function powerup early check-floorplan
+# continuous integration: function, power-up, flow through global placement, early constraints, floorplan targets,
+# the antenna diodes' insertion on the placed database and the strict antenna check's own test
+ci: model function powerup early check-floorplan test-macro-diodes test-antenna-strict
+
+# every SRAM input and every gate that an SRAM drives with a diffusion in reach
+MACRO_HALO := $(shell sed -n 's/^export PELOTAS_MACRO_HALO *= *//p' flow/config.mk)
+DIODE_CHECK_ODB ?= $(SIGNOFF_ODB)
+.PHONY: check-macro-diodes
+check-macro-diodes:
+	DIODE_CHECK_ODB=$(DIODE_CHECK_ODB) DIODE_CHECK_REPORT=$(DIODE_CHECK_ODB:.odb=_macro_diodes.rpt) \
+	    PELOTAS_FLOW_DIR=$(CURDIR)/flow PELOTAS_MACRO_HALO=$(MACRO_HALO) \
+	    openroad -exit -no_init -no_splash scripts/check_macro_diodes.tcl
+
+# antenna diodes at the SRAMs (flow/macro_diodes.tcl), tried on the placed
+# database in memory: before insertion the completeness check must find
+# points without a diode, after it none
+.PHONY: test-macro-diodes
+test-macro-diodes: place
+	DIODE_TEST_ODB=$(PLACED_ODB) PELOTAS_FLOW_DIR=$(CURDIR)/flow PELOTAS_MACRO_HALO=$(MACRO_HALO) \
+	    openroad -exit -no_init -no_splash scripts/test_macro_diodes.tcl
+
+# Strict antenna check of a filled GDS with the SRAMs' own metal and gates
+# (scripts/antenna_strict.sh), which neither sign-off's antenna check nor the
+# kit's deck as shipped judges this way; ANTENNA_ODB names the instances
+# under each marker. About half an hour on the whole block.
+ANTENNA_ODB ?= $(SIGNOFF_ODB)
+ANTENNA_GDS ?= $(ANTENNA_ODB:6_final.odb=6_filled.gds)
+ANTENNA_OUT ?= build/own/antenna_strict
+ANTENNA_JOBS ?= 4
+.PHONY: antenna-strict test-antenna-strict
+antenna-strict:
+	@mkdir -p $(ANTENNA_OUT); \
+	ANTENNA_ODB=$(ANTENNA_ODB) ANTENNA_INSTANCES=$(ANTENNA_OUT)/instances.txt \
+	    openroad -exit -no_init -no_splash scripts/antenna_instances.tcl > $(ANTENNA_OUT)/instances.log 2>&1 \
+	    || { cat $(ANTENNA_OUT)/instances.log; echo "ANTENNA STRICT FAIL (no instance list)"; exit 1; }; \
+	PYTHON_EXE=$(FILL_PYTHON) ANTENNA_JOBS=$(ANTENNA_JOBS) \
+	    scripts/antenna_strict.sh $(ANTENNA_GDS) pelotas_dse $(ANTENNA_OUT) $(ANTENNA_OUT)/instances.txt
+
+test-antenna-strict:
+	PYTHON_EXE=$(FILL_PYTHON) tests/antenna_strict/run.sh build/tests/antenna_strict
 
 # own checks on the final database, for what signoff does not measure
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
@@ -61,6 +99,8 @@ own-checks:
 	    || failed="$$failed reset_xsim"; \
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	    || failed="$$failed check_floorplan"; \
+	$(MAKE) --no-print-directory check-macro-diodes DIODE_CHECK_ODB=$(FINAL_ODB) \
+	    || failed="$$failed macro_diodes"; \
 	$(MAKE) --no-print-directory fill-density FILLED_GDS=$(FINAL_ODB:.odb=.gds) \
 	    || failed="$$failed fill_density"; \
 	$(MAKE) --no-print-directory fill-timing FILL_TIMING_ODB=$(FINAL_ODB) FILL_TIMING_OUT=build/own/fill_timing \
@@ -134,11 +174,15 @@ signoff:
 	echo "make signoff PASS (both verdicts SIGNOFF PASS, own checks PASS)"
 
 signoff-base: $(SIGNOFF_BUILD)
-	@mkdir -p build/signoff; \
+	@mkdir -p build/signoff build/own; \
 	failed=""; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_ODB=$(SIGNOFF_ODB) ANTENNA_OUT=build/own/antenna_strict \
+	    > build/own/antenna_strict.log 2>&1 & antenna=$$!; \
 	signoff run $(CONFIG) $(RECORD) $(RELEASE) -j $(NUM_CORES) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
 	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(SIGNOFF_ODB) || failed="$$failed own-checks"; \
+	wait $$antenna || failed="$$failed antenna_strict"; \
+	echo "strict antenna check (build/own/antenna_strict.log):"; sed -n '/^antenna-/,$$p' build/own/antenna_strict.log; \
 	verdict=$$(grep '^SIGNOFF' build/signoff/full.log | tail -n 1); \
 	case "$$verdict" in \
 	    "SIGNOFF PASS"*) ;; \
@@ -149,8 +193,10 @@ signoff-base: $(SIGNOFF_BUILD)
 	if [ -n "$$failed" ]; then echo "signoff-base FAIL:$$failed"; exit 1; fi
 
 signoff-revb: revb-fill
-	@mkdir -p build/signoff; \
+	@mkdir -p build/signoff build/eco; \
 	failed=""; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_ODB=$(REVB_ODB) ANTENNA_OUT=build/eco/revb_antenna_strict \
+	    > build/eco/revb_antenna_strict.log 2>&1 & antenna=$$!; \
 	signoff run $(REVB_CONFIG) -D copy=$(REVB) -D revb_flow=$(REVB_WORK) -D base_odb=$(REVB_BASE_ODB) \
 	    $(RECORD) $(RELEASE) -j $(NUM_CORES) --out build/signoff/revb_full 2>&1 | tee build/signoff/revb_full.log; \
 	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed signoff"; \
@@ -160,6 +206,9 @@ signoff-revb: revb-fill
 	$(MAKE) --no-print-directory fill-density FILLED_GDS=$(REVB_RESULTS)/6_final.gds || failed="$$failed fill_density"; \
 	$(MAKE) --no-print-directory fill-timing FILL_TIMING_ODB=$(REVB_ODB) FILL_TIMING_OUT=build/eco/revb_fill_timing \
 	    || failed="$$failed fill_timing"; \
+	$(MAKE) --no-print-directory check-macro-diodes DIODE_CHECK_ODB=$(REVB_ODB) || failed="$$failed macro_diodes"; \
+	wait $$antenna || failed="$$failed antenna_strict"; \
+	echo "strict antenna check (build/eco/revb_antenna_strict.log):"; sed -n '/^antenna-/,$$p' build/eco/revb_antenna_strict.log; \
 	verdict=$$(grep '^SIGNOFF' build/signoff/revb_full.log | tail -n 1); \
 	case "$$verdict" in \
 	    "SIGNOFF PASS"*) ;; \

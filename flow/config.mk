@@ -88,7 +88,9 @@ export PLACE_DENSITY          = 0.66
 # iterations on Metal2 shorts in those tiles (1,018 markers left). Padding
 # in global placement only spreads such clusters; legalization still packs.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/channel_fence.tcl
+# The channel A fence, then a fixed antenna diode in front of every SRAM
+# input (flow/pre_gpl.tcl, flow/macro_diodes.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/pre_gpl.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/channel_release.tcl
@@ -130,6 +132,11 @@ export CAP_MARGIN  = 20
 # tiles, so they go on past overflow here, and flow/post_grt.tcl stops the
 # run on any overflow left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Antenna diodes at every SRAM input and at every gate that an SRAM drives
+# (flow/macro_diodes.tcl), placed before the first global route: the SRAMs'
+# LEF abstracts hide their own wire and gates from check_antennas, and 1.3's
+# GDS had five SRAM address nets over the antenna rule that no flow check saw.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/macro_diodes_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/pre_drt.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

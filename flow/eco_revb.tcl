@@ -282,6 +282,11 @@ foreach net [lsort -unique $patched_nets] {
     incr moved $take
 }
 utl::report "ECO: $split nets over the fanout limit of $max_fanout split, $moved loads moved"
+
+# an SRAM input or a gate that an SRAM drives on a patched net gets its
+# antenna diode as in the base (flow/macro_diodes.tcl)
+source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
+pelotas_macro_diodes
 global_connect
 
 # only new cells move
@@ -289,6 +294,9 @@ set locked [lock_base_cells $block $placed_before]
 detailed_placement
 unlock $locked
 check_placement -verbose
+if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_revb.rpt]} {
+    utl::warn FLW 963 "ECO: SRAM pins or gates left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_revb.rpt)"
+}
 
 # rip up every net whose pins changed or moved
 set ripped 0

@@ -139,6 +139,14 @@ set ::env(HOLD_SLACK_MARGIN) 0.07
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Hold buffers and the macro-pin buffers above take SRAM pins onto new nets:
+# each SRAM input and each gate that an SRAM drives gets its diode again
+# where it has none in reach (flow/macro_diodes.tcl); the new diodes are
+# legalised with the other new cells below.
+source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
+pelotas_macro_diodes
+global_connect
+
 # Only new and resized cells move. Legalizing everything moved cells by up
 # to 284 um in the first ECO and sent 9,531 nets back to the router.
 set locked {}
@@ -154,6 +162,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_eco.rpt]} {
+    utl::warn FLW 962 "ECO: SRAM pins or gates left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_eco.rpt)"
+}
 
 # the nets whose pins changed or moved
 set changed_nets {}

@@ -21,11 +21,13 @@ SYNTH_INPUTS     = $(FLOW_CONFIG) constraints/pelotas_dse.sdc $(FLOW_RTL)
 FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                    flow/macro_place.tcl flow/cut_rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(FLOW_CONFIG) flow/set_rc.tcl flow/reset_tree.tcl flow/pin_place.tcl flow/channel_fence.tcl flow/channel_release.tcl \
+                   flow/pre_gpl.tcl flow/macro_diodes.tcl \
                    flow/place_repair.tcl flow/rebuffer_chains.tcl flow/scan_stitch.tcl \
                    constraints/pelotas_dse.sdc
 CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl constraints/pelotas_dse.sdc \
                    flow/macro_clock_pins.tcl flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl flow/clock_trunk.tcl
-ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl flow/pre_drt.tcl flow/fastroute.tcl flow/set_rc.tcl
+ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl flow/pre_drt.tcl flow/fastroute.tcl flow/set_rc.tcl \
+                   flow/macro_diodes.tcl flow/macro_diodes_grt.tcl
 FINAL_INPUTS     = $(FLOW_CONFIG)
 
 .PHONY: synth outline floorplan place cts route final eco test-check-floorplan FORCE
@@ -133,7 +135,8 @@ final: route $(FLOW_STAMPS)/final.sha
 
 # timing ECO on the routed database, as the flow variant eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pelotas_dse/eco
-$(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelotas_dse.sdc flow/macro_clock_pins.tcl flow/set_rc.tcl))
+$(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelotas_dse.sdc flow/macro_clock_pins.tcl flow/set_rc.tcl \
+    flow/macro_diodes.tcl))
 
 # sign-off's extraction of the routed base database, one SPEF a corner, which
 # the ECO times against

@@ -59,6 +59,24 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$setup >= $::pelotas_rounds_setup_margin && $hold >= 0} break
 }
 
+# The rounds may have buffered or moved pins of nets at the SRAMs: each SRAM
+# input and each gate that an SRAM drives gets its diode again where it has
+# none in reach (flow/macro_diodes.tcl), and any point left without one stops
+# the run.
+source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
+global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+    if {![llength [pelotas_macro_diodes 1]]} break
+    global_connect
+    detailed_placement
+    if {![pelotas_macro_diodes_missing]} break
+}
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_diodes.rpt
+if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_pre_drt.rpt]} {
+    utl::warn FLW 961 "macro diodes: points left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_pre_drt.rpt)"
+}
+
 # The rounds rerouted nets, and some may break the antenna rule again.
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
