@@ -918,6 +918,66 @@ flow's 0.05 ns and 0.02 ns for the fill's shift of the mean ``clk``
 arrival at fast). Clock wires keep 2 um of clearance from fill; with it
 the worst clock-pin slew moved by 1.2 ps (r60).
 
+Antenna protection at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 every SRAM input, and every gate that an SRAM output
+drives, has an antenna diode near it (``flow/macro_diodes.tcl``).
+
+The antenna rule of the technology LEF (a cumulative metal-to-gate area
+ratio of 200) counts the gates and wires inside a macro too. The flow's
+``check_antennas`` and sign-off's antenna check see an SRAM only through its
+LEF abstract, and the kit's antenna deck counts a driver's or a diode's
+diffusion on every layer once any metal joins it. On 1.3's GDS, five SRAM
+address inputs (``u_cl`` A_ADDR[4], A_ADDR[5], B_ADDR[6], B_ADDR[7] and
+``u_ds0`` B_ADDR[1]) read 228 to 243 on Metal3. That ratio sums the
+layers up to Metal3, with the SRAM's own wire and gate and with the
+driver counted only from the metal that joins it. Both revisions of 1.3
+carry these faults, and every check of 1.3 passed.
+
+The protection:
+
+- Before global placement, one ``sg13g2_antennanp`` for every SRAM input
+  is fixed on the free site nearest to the pin, in the first four rows
+  outside the 40 um halo (``pelotas_macro_diode_rows``). The placer then
+  packs the logic behind the diodes. In 1.3's placement the rows in front of
+  ``EQ0`` were 95 to 98% full. There, diodes legalised after placement
+  moved up to 85 um, and the tie cells that drive unused SRAM pins stood up
+  to 75 um from them.
+- Before global routing, after the pre-route repair rounds, and in both
+  ECOs, a diode is added for every point that has no diffusion in reach:
+  a gate that an SRAM drives, or an SRAM input whose net a repair changed
+  (``pelotas_macro_diodes``). The diode goes on the free site nearest to
+  the point. Before detailed routing, where no site in reach is free, the
+  diode is fixed on the nearest site and the movable cells there are
+  legalised around it.
+- Reach, as a Manhattan distance between pin centres, is the halo plus
+  40 um for an SRAM input and 30 um for a gate. A diode counts, and so does
+  the output of a standard cell (a buffer or a tie cell driving the pin).
+  An SRAM input's own wire takes up to 41% of the bar: the LEF's
+  ``ANTENNAMAXAREACAR`` is 74 for a 512x16 address pin over a 0.2 um2 gate.
+  80 um of 0.2 um wide wire adds 80 more, so that the pin stays under the
+  bar even if its diode joins it only on the top layer of their path. A
+  standard cell's gate has 0.1 um2 or more, and 30 um of wire adds 60 at
+  most.
+
+Two own checks judge the result on the signed-off databases of both
+revisions. ``make check-macro-diodes`` finds every point with a diffusion
+in reach. ``make antenna-strict`` runs a run-time copy of the kit's
+antenna deck with three changes: no ratio is judged against the
+with-diode bar, each layer's ratio counts only where no diffusion over
+0.16 um2 is joined by that layer or those below it, and the rule reads
+the SRAMs' own metal and gates in the filled GDS. A marker of the
+cumulative metal rule whose ratio is at most 220 stands and is listed
+('signoff help closing', ihp-sg13g2). Every other marker fails the check.
+It takes about half an hour and runs beside sign-off. ``make ci`` runs the
+check's own test on six generated layouts (``tests/antenna_strict``). The
+``diode_metal4`` case there fails the strict copy, while the kit's deck as
+shipped passes it. ``make ci`` also runs the insertion on the placed
+database (``make test-macro-diodes``). Neither test can show a fault of
+the routed layout, which ``make ci`` does not build: those faults appear
+only in the GDS, and only the two own checks of ``make signoff`` read it.
+
 RTL freeze
 ~~~~~~~~~~
 

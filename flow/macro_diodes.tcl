@@ -146,8 +146,8 @@ proc pelotas_nearest_site {rows x y reach {map taken}} {
 }
 
 # a new diode on the net: on the site if one is given (row x y), else at
-# (x, y) for detailed_placement to legalise
-proc pelotas_new_diode {net x y {row ""}} {
+# (x, y) for detailed_placement to legalise; status PLACED or FIRM
+proc pelotas_new_diode {net x y {row ""} {status PLACED}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     if {$master eq "NULL"} { error "macro diodes: no sg13g2_antennanp in the libraries" }
@@ -164,7 +164,7 @@ proc pelotas_new_diode {net x y {row ""}} {
         set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
     }
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus $status
     [$inst findITerm A] connect $net
     if {$row ne ""} { pelotas_take_sites $inst }
     return $inst
@@ -229,8 +229,7 @@ proc pelotas_macro_diode_rows {} {
                 error "macro diodes: no free site for [$macro getName]/[[$iterm getMTerm] getName]"
             }
             lassign $site cost row sx sy
-            set inst [pelotas_new_diode $net $sx $sy $row]
-            $inst setPlacementStatus FIRM
+            pelotas_new_diode $net $sx $sy $row FIRM
             incr added
         }
     }
@@ -275,9 +274,7 @@ proc pelotas_macro_diodes {{push 0}} {
                 }
                 if {$site ne ""} {
                     lassign $site cost row sx sy
-                    set inst [pelotas_new_diode $net $sx $sy $row]
-                    if {$push} { $inst setPlacementStatus FIRM }
-                    lappend added $inst
+                    lappend added [pelotas_new_diode $net $sx $sy $row [expr {$push ? "FIRM" : "PLACED"}]]
                 } else {
                     # in front of the pin, just outside the halo
                     set dx [expr {$x - $width / 2}]
@@ -304,9 +301,7 @@ proc pelotas_macro_diodes {{push 0}} {
                     }
                     if {$site ne ""} {
                         lassign $site cost row sx sy
-                        set inst [pelotas_new_diode $net $sx $sy $row]
-                        if {$push} { $inst setPlacementStatus FIRM }
-                        lappend added $inst
+                        lappend added [pelotas_new_diode $net $sx $sy $row [expr {$push ? "FIRM" : "PLACED"}]]
                     } else {
                         lappend added [pelotas_new_diode $net [expr {$x - $width / 2}] [expr {$y - $height / 2}]]
                         incr unsited
