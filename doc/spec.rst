@@ -930,10 +930,11 @@ ratio of 200) counts the gates and wires inside a macro too. The flow's
 LEF abstract, and the kit's antenna deck counts a driver's or a diode's
 diffusion on every layer once any metal joins it. On 1.3's GDS, five SRAM
 address inputs (``u_cl`` A_ADDR[4], A_ADDR[5], B_ADDR[6], B_ADDR[7] and
-``u_ds0`` B_ADDR[1]) read 228 to 243 on Metal3. That ratio sums the
+``u_ds0`` B_ADDR[1]) are over the bar on Metal3. That ratio sums the
 layers up to Metal3, with the SRAM's own wire and gate and with the
-driver counted only from the metal that joins it. Both revisions of 1.3
-carry these faults, and every check of 1.3 passed.
+driver counted only from the metal that joins it. The strict check below
+reads 227.5 to 241.7 on those five nets of 1.3's base layout, and three
+more nets at 208 to 219 (run r78). Every check of 1.3 passed.
 
 The protection:
 
