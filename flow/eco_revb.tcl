@@ -282,17 +282,29 @@ foreach net [lsort -unique $patched_nets] {
     incr moved $take
 }
 utl::report "ECO: $split nets over the fanout limit of $max_fanout split, $moved loads moved"
-
-# an SRAM input or a gate that an SRAM drives on a patched net gets its
-# antenna diode as in the base (flow/macro_diodes.tcl)
-source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
-pelotas_macro_diodes
 global_connect
 
 # only new cells move
 set locked [lock_base_cells $block $placed_before]
 detailed_placement
 unlock $locked
+
+# an SRAM input or a gate that an SRAM drives on a patched net gets its
+# antenna diode as in the base (flow/macro_diodes.tcl), once the new cells
+# are legal; a diode that found no free site is legalised alone
+source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
+set new_diodes [pelotas_macro_diodes]
+if {[llength $new_diodes]} {
+    global_connect
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_diodes} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    unlock $held
+}
 check_placement -verbose
 if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_revb.rpt]} {
     utl::warn FLW 963 "ECO: SRAM pins or gates left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_revb.rpt)"

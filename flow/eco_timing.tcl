@@ -139,14 +139,6 @@ set ::env(HOLD_SLACK_MARGIN) 0.07
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Hold buffers and the macro-pin buffers above take SRAM pins onto new nets:
-# each SRAM input and each gate that an SRAM drives gets its diode again
-# where it has none in reach (flow/macro_diodes.tcl); the new diodes are
-# legalised with the other new cells below.
-source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
-pelotas_macro_diodes
-global_connect
-
 # Only new and resized cells move. Legalizing everything moved cells by up
 # to 284 um in the first ECO and sent 9,531 nets back to the router.
 set locked {}
@@ -160,6 +152,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# Hold buffers and the macro-pin buffers above take SRAM pins onto new nets:
+# each SRAM input and each gate that an SRAM drives gets its diode again
+# where it has none in reach (flow/macro_diodes.tcl), once the new cells are
+# legal. Before legalisation a new buffer can stand inside a macro's halo,
+# in reach of the pin, and end beyond it (r80: four inputs of u_pl). The
+# diodes take free sites; any that found none is legalised alone.
+source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
+set new_diodes [pelotas_macro_diodes]
+if {[llength $new_diodes]} {
+    global_connect
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_diodes} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
 }
 check_placement -verbose
 if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_eco.rpt]} {

@@ -55,3 +55,24 @@ So the check fails on the layout that has the faults, which no check of
 1.3 did: sign-off passed it (r73, ``antenna`` in ``electrical``), and so
 did the flow's ``check_antennas``. Revision B's GDS of 1.3 was not
 checked here.
+
+The diode check of the own checks on the same database (core 14,
+``e5bc2fe``'s ``make check-macro-diodes``) fails too, since 1.3 has no
+diodes at the SRAMs:
+
+.. code-block:: text
+
+   make check-macro-diodes DIODE_CHECK_ODB=<1.3 build>/flow/results/ihp-sg13g2/pelotas_dse/eco/6_final.odb
+
+   macro diodes: 3416 points, 1311 without a diffusion in reach
+   check-macro-diodes: 0 macro diodes in <1.3 build>/.../eco/6_final.odb
+   check-macro-diodes: FAIL: 1311 points without a diffusion in reach
+
+Its list holds all five failing nets (``u_cl.u_macro/A_ADDR[4]`` on
+``net11160``, ``A_ADDR[5]`` on ``net11159``, ``B_ADDR[6]`` on ``net11142``,
+``B_ADDR[7]`` on ``net11141``, ``u_ds0.u_macro/B_ADDR[1]`` on ``net8771``,
+whose driver ``wire8781`` stands 234 um from the pin), with 284 gates that
+SRAMs drive and 1,022 other SRAM inputs. Most of those have a
+diffusion beyond reach and are not over the strict check's bar: the
+reach is a bound on the wire between a pin and its diode, not a
+measurement of the net.

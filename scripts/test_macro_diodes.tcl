@@ -12,12 +12,20 @@ if {$before == 0} {
     puts "test-macro-diodes: FAIL: the check finds no point without a diode on a database that has none"
     set failed 1
 }
-set new [pelotas_macro_diodes 1]
+# the rounds of flow/macro_diodes_grt.tcl: a diode fixed over movable cells
+# can push the gate that it protects away
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set targets [dict create]
-foreach inst $new { dict set targets [$inst getName] [$inst getLocation] }
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+set new {}
+for {set round 1} {$round <= 3} {incr round} {
+    set added [pelotas_macro_diodes 1]
+    if {![llength $added]} break
+    foreach inst $added { dict set targets [$inst getName] [$inst getLocation] }
+    lappend new {*}$added
+    detailed_placement
+    if {![pelotas_macro_diodes_missing]} break
+}
 if {[catch {check_placement -verbose} message]} {
     puts "test-macro-diodes: FAIL: check_placement: $message"
     set failed 1
