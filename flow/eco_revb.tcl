@@ -290,23 +290,12 @@ detailed_placement
 unlock $locked
 
 # an SRAM input or a gate that an SRAM drives on a patched net gets its
-# antenna diode as in the base (flow/macro_diodes.tcl), once the new cells
-# are legal; a diode that found no free site is legalised alone
-source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
-set new_diodes [pelotas_macro_diodes]
-if {[llength $new_diodes]} {
-    global_connect
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_diodes} continue
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-    detailed_placement
-    unlock $held
-}
+# antenna diode in reach as in the base, once the new cells are legal
+# (flow/macro_diodes_eco.tcl)
+source $::env(PELOTAS_FLOW_DIR)/macro_diodes_eco.tcl
+set diodes_missing [pelotas_eco_diodes $::env(REPORTS_DIR)/macro_diodes_revb.rpt]
 check_placement -verbose
-if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_revb.rpt]} {
+if {$diodes_missing} {
     utl::warn FLW 963 "ECO: SRAM pins or gates left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_revb.rpt)"
 }
 

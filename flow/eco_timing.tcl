@@ -155,28 +155,14 @@ foreach inst $locked {
 }
 
 # Hold buffers and the macro-pin buffers above take SRAM pins onto new nets:
-# each SRAM input and each gate that an SRAM drives gets its diode again
-# where it has none in reach (flow/macro_diodes.tcl), once the new cells are
-# legal. Before legalisation a new buffer can stand inside a macro's halo,
-# in reach of the pin, and end beyond it (r80: four inputs of u_pl). The
-# diodes take free sites; any that found none is legalised alone.
-source $::env(PELOTAS_FLOW_DIR)/macro_diodes.tcl
-set new_diodes [pelotas_macro_diodes]
-if {[llength $new_diodes]} {
-    global_connect
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_diodes} continue
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-}
+# each SRAM input and each gate that an SRAM drives gets a diode in reach
+# again (flow/macro_diodes_eco.tcl), once the new cells are legal. Before
+# legalisation a new buffer can stand inside a macro's halo, in reach of the
+# pin, and end beyond it (r80: four inputs of u_pl).
+source $::env(PELOTAS_FLOW_DIR)/macro_diodes_eco.tcl
+set diodes_missing [pelotas_eco_diodes $::env(REPORTS_DIR)/macro_diodes_eco.rpt]
 check_placement -verbose
-if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_eco.rpt]} {
+if {$diodes_missing} {
     utl::warn FLW 962 "ECO: SRAM pins or gates left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_eco.rpt)"
 }
 

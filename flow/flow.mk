@@ -136,7 +136,7 @@ final: route $(FLOW_STAMPS)/final.sha
 # timing ECO on the routed database, as the flow variant eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pelotas_dse/eco
 $(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelotas_dse.sdc flow/macro_clock_pins.tcl flow/set_rc.tcl \
-    flow/macro_diodes.tcl))
+    flow/macro_diodes.tcl flow/macro_diodes_eco.tcl))
 
 # sign-off's extraction of the routed base database, one SPEF a corner, which
 # the ECO times against
