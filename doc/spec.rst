@@ -952,6 +952,12 @@ The protection:
   the point. Before detailed routing, where no site in reach is free, the
   diode is fixed on the nearest site and the movable cells there are
   legalised around it.
+- In the ECOs, where the base's cells are locked, an SRAM input that a new
+  hold or slew buffer took onto a new net first gets the fixed diode in
+  front of its pin. That diode is moved over to the pin's net when no SRAM
+  pin is left on its old net, the buffer's input net
+  (``flow/macro_diodes_eco.tcl``). That net is an ordinary net of standard
+  cells, which ``check_antennas`` judges.
 - Reach, as a Manhattan distance between pin centres, is the halo plus
   40 um for an SRAM input and 30 um for a gate. A diode counts, and so does
   the output of a standard cell (a buffer or a tie cell driving the pin).
@@ -961,6 +967,12 @@ The protection:
   bar even if its diode joins it only on the top layer of their path. A
   standard cell's gate has 0.1 um2 or more, and 30 um of wire adds 60 at
   most.
+
+On r80's base layout there are 3,460 diodes: 3,132 fixed before
+placement, 308 added before global routing and 20 after the pre-route
+rounds. The timing ECO moved 7 fixed diodes onto the new nets of its
+buffers at ``u_pl``. They add 3,460 cells of 5.44 um2, and the cell area
+rose from 888,140 to 917,489 um2 against r73.
 
 Two own checks judge the result on the signed-off databases of both
 revisions. ``make check-macro-diodes`` finds every point with a diffusion
@@ -978,6 +990,12 @@ shipped passes it. ``make ci`` also runs the insertion on the placed
 database (``make test-macro-diodes``). Neither test can show a fault of
 the routed layout, which ``make ci`` does not build: those faults appear
 only in the GDS, and only the two own checks of ``make signoff`` read it.
+
+On 1.3's base layout both checks fail (r78): the strict check on the five
+nets above, and the diode check on 1,311 points, the five among them. On
+r80's base layout both pass. The strict check finds no gate over 220 and
+one flop input of the register block, away from the SRAMs, at 200.1
+from Metal4 up.
 
 RTL freeze
 ~~~~~~~~~~

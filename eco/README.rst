@@ -188,12 +188,11 @@ routed again. New cells start where the replaced gate stood. A net that
 the patch connects and that then has more than 8 loads (the Liberty's
 default fanout limit; antenna diodes aside) gives the loads over 7 to a new
 ``sg13g2_buf_4`` (``revb_eco_fanout_N``) on that net: the new cells' pins
-first, then the base pins nearest to them. From release 1.4 an SRAM input
-or a gate that an SRAM drives that the patch leaves without an antenna
-diode or driver in reach gets a diode on the nearest free site, as in the
-base (``flow/macro_diodes.tcl``; specification, Antenna protection at the
-SRAMs). ``detailed_placement`` legalizes the new cells while every cell of the base is
-locked. Every net whose pins changed or moved loses its wire, and
+first, then the base pins nearest to them. ``detailed_placement`` legalizes the new cells while every cell of the base is
+locked. From release 1.4, an SRAM input or a gate that an SRAM drives that
+the patch leaves without an antenna diode or driver in reach then gets one,
+as in the timing ECO (``flow/macro_diodes_eco.tcl``; specification,
+Antenna protection at the SRAMs). Every net whose pins changed or moved loses its wire, and
 ``detailed_route`` routes those nets. Antenna repair and another detailed
 route follow only if ``check_antennas`` finds a violation, with the base
 cells locked again. Fill, ``global_connect`` and the stock final report and

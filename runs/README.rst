@@ -777,3 +777,43 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r77_ci.rst``
+   * - r78
+     - ``2fba5a8``, check of ``5ae304d``
+     - release 1.3's base built again to its filled GDS; ``make antenna-strict`` on it: ANTENNA STRICT FAIL, five SRAM address nets (``u_cl`` four, ``u_ds0`` one) at 227.5 to 241.7 from Metal3 up, three more at 208 to 219 standing; ``make check-macro-diodes``: FAIL, 1,311 points without a diffusion in reach, the five among them
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r78_antenna_on_13.rst``
+   * - r79
+     - ``5ae304d``
+     - first build with the SRAM diodes, from a clean clone: 3,132 diodes fixed before global placement; stopped at global route's placement check (four pairs of diodes on one site)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r79_make_signoff_stopped.rst``
+   * - r81
+     - ``ce7388e``
+     - the one-net fill probe on r78's build, ``signoff 1.6d``: 14.122 fF with the fill object and without; the two ``tool:`` rows stay
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r81_fill_probe.rst``
+   * - r82
+     - ``ce7388e``
+     - CI from a clean clone under ``env -i``, cores 12 to 14 beside r80: exit 2 in 1,752 s; function, power-up, early, floorplan targets passed; ``make test-macro-diodes`` FAIL (3 points left after one round of insertion)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r82_ci_failed.rst``

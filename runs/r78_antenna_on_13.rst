@@ -1,5 +1,5 @@
 r78: the strict antenna check on release 1.3's layout
-====================================================
+=====================================================
 
 The layout of release 1.3 built again from ``2fba5a8`` (the tag ``v1.3``),
 ``make fill NUM_CORES=8`` in a worktree of its own, cores 8 to 14 (17:20 to

@@ -1,5 +1,5 @@
 r79: first build with the SRAM antenna diodes, stopped at global route
-=====================================================================
+======================================================================
 
 A fresh clone of ``5ae304d`` with an empty ``build/``, cores 0 to 11,
 started at 17:36 UTC:
