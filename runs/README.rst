@@ -817,3 +817,33 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r82_ci_failed.rst``
+   * - r80
+     - ``e5bc2fe``; ECO from ``852fc64``
+     - ``make signoff RECORD=--record`` from a clean clone, the timing ECO run again twice after two fixes to its diode step: base SIGNOFF OPEN (28 passed; setup at slow -0.134 ns on ``s_ref_tvalid`` to ``u_frame_ctrl.def_ready``, the design's miss), not signed off; strict antenna check PASS, ``check-macro-diodes`` PASS (3,460 diodes), fill timing FAIL (-0.201 ns with fill)
+     - -0.134
+     - -0.30
+     - +0.069
+     -
+     - 0
+     - 917,489 um2 cells
+     - ``r80_make_signoff.rst``
+   * - r84
+     - ``aa80148``
+     - CI from a clean clone under ``env -i``, cores 12 to 14 beside r80: exit 0 in 1,816 s; ``test-macro-diodes`` and ``test-antenna-strict`` PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r84_ci.rst``
+   * - r85
+     - r80's build
+     - a second setup repair on r80's ECO layout with sign-off's SPEF of it: could not run (signal 11 without an incremental route; RSZ-0074 with one, on the failing path's net)
+     - -0.112
+     -
+     -
+     -
+     -
+     -
+     - ``r85_second_repair_probe.rst``
