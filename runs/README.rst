@@ -819,7 +819,7 @@ noted; WNS and TNS in ns.
      - ``r82_ci_failed.rst``
    * - r80
      - ``e5bc2fe``; ECO from ``852fc64``
-     - ``make signoff RECORD=--record`` from a clean clone, the timing ECO run again twice after two fixes to its diode step: base SIGNOFF OPEN (28 passed; setup at slow -0.134 ns on ``s_ref_tvalid`` to ``u_frame_ctrl.def_ready``, the design's miss), not signed off; strict antenna check PASS, ``check-macro-diodes`` PASS (3,460 diodes), fill timing FAIL (-0.201 ns with fill)
+     - ``make signoff RECORD=--record`` from a clean clone, the timing ECO run again twice after two fixes to its diode step: base SIGNOFF OPEN (28 passed) and revision B SIGNOFF OPEN (29 passed), both with setup at slow -0.13 ns on ``s_ref_tvalid`` to ``u_frame_ctrl.def_ready``, the design's miss: not signed off; strict antenna check and ``check-macro-diodes`` (3,460 diodes) PASS on both, fill timing FAIL (-0.20 ns with fill); ``make signoff`` FAIL
      - -0.134
      - -0.30
      - +0.069

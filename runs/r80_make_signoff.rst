@@ -1,5 +1,5 @@
-r80: the build with the SRAM antenna diodes, base not signed off
-================================================================
+r80: the build with the SRAM antenna diodes, not signed off
+===========================================================
 
 A fresh clone of ``e5bc2fe`` with an empty ``build/`` (a link to an empty
 folder), cores 0 to 11, from 18:12 UTC:
@@ -120,6 +120,59 @@ No SRAM gate is over the bar any more. The one standing net is an input
 of a flop of the register block, far from the SRAMs, at 200.1: a standard
 cell's net that ``check_antennas`` passes and the strict copy, which
 counts its driver only from Metal4 up, puts 0.1 over the bar.
+
+Revision B
+----------
+
+The patch finder found the patch on the new base netlist (270 endpoints
+differ on 65,536 patterns; rectified at the nets of ``_114023_`` with 59
+new cells and of ``_102450_`` with 4; 0 endpoints differ on fresh
+patterns). The ECO added 63 cells, removed 17 and split three nets for
+the fanout limit:
+
+.. code-block:: text
+
+   ECO: u_ahb_regs.wr_index\[1\] had 9 loads; revb_eco_fanout_0 takes 2 of them
+   ECO: net11845 had 14 loads; revb_eco_fanout_1 takes 7 of them
+   ECO: net9355 had 9 loads; revb_eco_fanout_2 takes 2 of them
+   ECO: 0 diodes moved to SRAM input nets, 0 added
+   macro diodes: 3416 points, 0 without a diffusion in reach
+   ECO: 130 nets to route again
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 179 s
+   PASS  frozen       11 of 11 items passed, 288 s
+   PASS  electrical   19 of 19 items passed, 293 s
+   OPEN  slack        41 of 42 items passed, 297 s
+           fail setup/func/slow_1p08V_125C: -0.13314 ns (at least 0), s_ref_tvalid to u_frame_ctrl.def_ready$_DFF_PN0_/D; 3 of 13967 endpoints miss, by 0.2979 ns in all [open: tool: ...]
+   PASS  lvs          12 of 12 items passed, 1278 s
+   PASS  gatesim      24 of 24 items passed, 2518 s
+   PASS  drc          3 of 3 items passed, 2572 s
+   SIGNOFF OPEN pelotas_dse_revb (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+Revision B misses on the base's path, since it keeps the base's cells
+there: setup -0.133 ns at slow, hold +0.211 / +0.135 / +0.068 ns,
+51.22 mW, 917,816 um2 of cells, 0 router and 0 DRC violations. Its own
+checks: 83 standard cells changed (66 added, 17 removed; budget 300),
+scan shift through the nine chains, TopVia1 to TopMetal2 with their fill
+as the base's, fill density, ``check-macro-diodes`` (3,460 diodes) and
+the strict antenna check (933 s; the same one flop input at 200.1
+standing, nothing failing) pass. Fill timing fails on the same path (setup
+-0.1331 ns without the fill, -0.1993 ns with it).
+
+The command's last lines:
+
+.. code-block:: text
+
+   build/signoff/full.log: SIGNOFF OPEN pelotas_dse (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+   build/signoff/revb_full.log: SIGNOFF OPEN pelotas_dse_revb (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+   make signoff FAIL: base revb (not signed off)
+
+``runs/signoff.csv`` is as this run's ``--record`` wrote it, with r80's
+figures; the tag ``v1.3`` keeps r73's. The run ended at 22:17. The
+hand-off views were not built from this layout, since it is not signed
+off, and ``make release`` was not run.
 
 .. image:: r80_filled_layout.png
    :width: 480

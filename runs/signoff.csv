@@ -4,36 +4,36 @@ pelotas_dse,bench_frame_height,1024
 pelotas_dse,bench_frame_width,1024
 pelotas_dse,bench_lanes,2
 pelotas_dse,bench_wide_frame_cycles,69617
-pelotas_dse,cell_area_um2,888140
+pelotas_dse,cell_area_um2,917489
 pelotas_dse,core_area_um2,3.3307e+06
 pelotas_dse,die_area_um2,3.41196e+06
-pelotas_dse,excepted_endpoints,3612
+pelotas_dse,excepted_endpoints,3614
 pelotas_dse,exceptions,7
 pelotas_dse,frame_cycle_margin,2167
-pelotas_dse,hold_slack_ns,0.06589
+pelotas_dse,hold_slack_ns,0.068874
 pelotas_dse,max_delays_ns,48.333
 pelotas_dse,period_ns,8.333
-pelotas_dse,power_mw,49.4892
-pelotas_dse,setup_slack_ns,0.314113
+pelotas_dse,power_mw,51.2259
+pelotas_dse,setup_slack_ns,-0.134055
 pelotas_dse,synth_cells,90191
-pelotas_dse,timed_endpoints,31625
-pelotas_dse,wire_length_um,3.14946e+06
+pelotas_dse,timed_endpoints,31626
+pelotas_dse,wire_length_um,3.33831e+06
 pelotas_dse_revb,bench_frame_cycles,1.0842e+06
 pelotas_dse_revb,bench_frame_height,1024
 pelotas_dse_revb,bench_frame_width,1024
 pelotas_dse_revb,bench_lanes,2
 pelotas_dse_revb,bench_wide_frame_cycles,69619
-pelotas_dse_revb,cell_area_um2,888472
+pelotas_dse_revb,cell_area_um2,917816
 pelotas_dse_revb,core_area_um2,3.3307e+06
 pelotas_dse_revb,die_area_um2,3.41196e+06
-pelotas_dse_revb,excepted_endpoints,3610
+pelotas_dse_revb,excepted_endpoints,3612
 pelotas_dse_revb,exceptions,7
 pelotas_dse_revb,frame_cycle_margin,2167
-pelotas_dse_revb,hold_slack_ns,0.065892
+pelotas_dse_revb,hold_slack_ns,0.067608
 pelotas_dse_revb,max_delays_ns,48.333
 pelotas_dse_revb,period_ns,8.333
-pelotas_dse_revb,power_mw,49.487
-pelotas_dse_revb,setup_slack_ns,0.314493
+pelotas_dse_revb,power_mw,51.2228
+pelotas_dse_revb,setup_slack_ns,-0.133139
 pelotas_dse_revb,synth_cells,90202
-pelotas_dse_revb,timed_endpoints,31619
-pelotas_dse_revb,wire_length_um,3.15514e+06
+pelotas_dse_revb,timed_endpoints,31620
+pelotas_dse_revb,wire_length_um,3.34325e+06
