@@ -986,7 +986,7 @@ cumulative metal rule whose ratio is at most 220 stands and is listed
 It takes about half an hour and runs beside sign-off. ``make ci`` runs the
 check's own test on six generated layouts (``tests/antenna_strict``). The
 ``diode_metal4`` case there fails the strict copy, while the kit's deck as
-shipped passes it. ``make ci`` also runs the insertion on the placed
+shipped passes it (r78's record). ``make ci`` also runs the insertion on the placed
 database (``make test-macro-diodes``). Neither test can show a fault of
 the routed layout, which ``make ci`` does not build: those faults appear
 only in the GDS, and only the two own checks of ``make signoff`` read it.

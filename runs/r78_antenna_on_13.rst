@@ -76,3 +76,18 @@ SRAMs drive and 1,022 other SRAM inputs. Most of those have a
 diffusion beyond reach and are not over the strict check's bar: the
 reach is a bound on the wire between a pin and its diode, not a
 measurement of the net.
+
+The strict check's test layouts (``tests/antenna_strict/make_cases.py``)
+were also given to the kit's antenna deck as shipped, once, by hand, before
+``5ae304d``:
+
+.. code-block:: text
+
+   klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc \
+       -rd input=diode_metal4.gds -rd topcell=TOP -rd report=kit_diode_metal4.lyrdb
+
+It reported no marker on ``diode_metal4``, whose n-diffusion joins the
+gate only through Metal4, above the 30 um2 Metal3 plate. The strict copy
+reports the gate at 302.7 from Metal3 up, the same as with no diode at all
+(``no_diode``). That case is the one in the test that the kit's deck alone
+would let pass.
