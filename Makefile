@@ -71,7 +71,7 @@ test-macro-diodes: place
 # Strict antenna check of a filled GDS with the SRAMs' own metal and gates
 # (scripts/antenna_strict.sh), which neither sign-off's antenna check nor the
 # kit's deck as shipped judges this way; ANTENNA_ODB names the instances
-# under each marker. About half an hour on the whole block.
+# under each marker. 798 s on the whole block with four threads (r80).
 ANTENNA_ODB ?= $(SIGNOFF_ODB)
 ANTENNA_GDS ?= $(ANTENNA_ODB:6_final.odb=6_filled.gds)
 ANTENNA_OUT ?= build/own/antenna_strict

@@ -983,7 +983,7 @@ with-diode bar, each layer's ratio counts only where no diffusion over
 the SRAMs' own metal and gates in the filled GDS. A marker of the
 cumulative metal rule whose ratio is at most 220 stands and is listed
 ('signoff help closing', ihp-sg13g2). Every other marker fails the check.
-It takes about half an hour and runs beside sign-off. ``make ci`` runs the
+It took 798 s on four threads (r80) and runs beside sign-off. ``make ci`` runs the
 check's own test on six generated layouts (``tests/antenna_strict``). The
 ``diode_metal4`` case there fails the strict copy, while the kit's deck as
 shipped passes it (r78's record). ``make ci`` also runs the insertion on the placed
