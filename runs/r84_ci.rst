@@ -30,5 +30,6 @@ r77 met on eight).
 
 The commits after ``aa80148`` change the ECO scripts
 (``flow/eco_timing.tcl``, ``flow/eco_revb.tcl``,
-``flow/macro_diodes_eco.tcl``), their stage inputs, records and documents.
-CI runs the flow through placement only and reads none of these.
+``flow/macro_diodes_eco.tcl``), their stage inputs, records, documents
+and one comment of the Makefile. CI runs the flow through placement only
+and reads none of the ECO scripts.
