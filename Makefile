@@ -60,12 +60,14 @@ check-macro-diodes:
 	    PELOTAS_FLOW_DIR=$(CURDIR)/flow PELOTAS_MACRO_HALO=$(MACRO_HALO) \
 	    openroad -exit -no_init -no_splash scripts/check_macro_diodes.tcl
 
-# antenna diodes at the SRAMs (flow/macro_diodes.tcl), tried on the placed
-# database in memory: before insertion the completeness check must find
-# points without a diode, after it none
+# antenna diodes at the SRAMs: the route stage's hook (flow/macro_diodes_grt.tcl)
+# run on the placed database in memory; before it the completeness check must
+# find points without a diode, after it none. The padding is ORFS's default,
+# which flow/config.mk keeps.
 .PHONY: test-macro-diodes
 test-macro-diodes: place
 	DIODE_TEST_ODB=$(PLACED_ODB) PELOTAS_FLOW_DIR=$(CURDIR)/flow PELOTAS_MACRO_HALO=$(MACRO_HALO) \
+	    CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 REPORTS_DIR=$(CURDIR)/build/tests/macro_diodes \
 	    openroad -exit -no_init -no_splash scripts/test_macro_diodes.tcl
 
 # Strict antenna check of a filled GDS with the SRAMs' own metal and gates

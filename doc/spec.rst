@@ -921,7 +921,7 @@ the worst clock-pin slew moved by 1.2 ps (r60).
 Antenna protection at the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.4 every SRAM input, and every gate that an SRAM output
+After release 1.3 (run r80, not signed off) every SRAM input, and every gate that an SRAM output
 drives, has an antenna diode near it (``flow/macro_diodes.tcl``).
 
 The antenna rule of the technology LEF (a cumulative metal-to-gate area

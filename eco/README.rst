@@ -189,7 +189,7 @@ the patch connects and that then has more than 8 loads (the Liberty's
 default fanout limit; antenna diodes aside) gives the loads over 7 to a new
 ``sg13g2_buf_4`` (``revb_eco_fanout_N``) on that net: the new cells' pins
 first, then the base pins nearest to them. ``detailed_placement`` legalizes the new cells while every cell of the base is
-locked. From release 1.4, an SRAM input or a gate that an SRAM drives that
+locked. After release 1.3 (r80), an SRAM input or a gate that an SRAM drives that
 the patch leaves without an antenna diode or driver in reach then gets one,
 as in the timing ECO (``flow/macro_diodes_eco.tcl``; specification,
 Antenna protection at the SRAMs). Every net whose pins changed or moved loses its wire, and

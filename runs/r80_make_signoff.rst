@@ -55,6 +55,21 @@ The diode steps
    ECO: 7 diodes moved to SRAM input nets, 0 added
    macro diodes: 3416 points, 0 without a diffusion in reach
 
+Before ``852fc64`` was pulled in, its step was run once on the second
+ECO run's placed database (``eco/6_0_eco_placed.odb``, written before
+routing), in a scratch session, nothing written back:
+
+.. code-block:: text
+
+   ECO: macro_diode_2806 moved from pl_b_addr\[3\] to net13862 (u_pl.u_macro/B_ADDR[3], 47.2 um)
+   ECO: macro_diode_2818 moved from pl_b_addr\[6\] to net13868 (u_pl.u_macro/B_ADDR[6], 45.5 um)
+   ECO: macro_diode_2826 moved from pl_b_addr\[8\] to net13874 (u_pl.u_macro/B_ADDR[8], 45.8 um)
+   ECO: 3 diodes moved to SRAM input nets, 0 added
+   macro diodes: 3416 points, 0 without a diffusion in reach
+
+In the third run the step comes before any new diode, so it moved all
+seven inputs' diodes there and added none.
+
 Legalising the first round of diodes fixed over movable cells moved a cell
 by up to 64.3 um, after the clock tree; the route stage's repair followed.
 

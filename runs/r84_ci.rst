@@ -33,3 +33,11 @@ The commits after ``aa80148`` change the ECO scripts
 ``flow/macro_diodes_eco.tcl``), their stage inputs, records, documents
 and one comment of the Makefile. CI runs the flow through placement only
 and reads none of the ECO scripts.
+
+``test-macro-diodes`` was later changed to run the route stage's hook
+itself (``flow/macro_diodes_grt.tcl``) in place of a copy of its rounds,
+with the same assertions. That version was run once, on r80's placed
+database, and not in CI: 301 points without a diode before, 304 diodes
+added by the hook, 0 points left, PASS.
+
+No run was numbered r83.
