@@ -158,7 +158,7 @@ class Writer:
         write_words(os.path.join(folder, "cfg.hex"), config, 8)
         write_words(os.path.join(folder, "rec.hex"), records, 16)
         if images:
-            assert width <= 256 and height <= 256
+            assert width * height <= 65536
             write_words(os.path.join(folder, "def.hex"), beats(defect), 4)
             write_words(os.path.join(folder, "ref.hex"), beats(reference), 4)
         if name.startswith("c"):
@@ -433,6 +433,31 @@ def case_wide_short(writer, name):
     assert detail["shift"] == (-32, 16), detail["shift"]
 
 
+def case_tall_frame(writer, name):
+    # The width is 50 because the bench's SIZE clamp check runs the first case
+    # 48 pixels wide, ahead of the first 48 high (c02).
+    rng = np.random.default_rng(909)
+    height, width, top = 744, 50, 300
+    shapes = [(x, y + top, sigma, amplitude)
+              for x, y, sigma, amplitude in bumps(rng, 150, height - top, width)]
+    reference = render_bumps(shapes, height, width)
+    defect = render_bumps(shapes, height, width, offset_x=1.3, offset_y=-0.8)
+    add_ellipse(defect, 20, 420, 4, 6, 90)
+    add_ellipse(defect, 32, 640, 5, 3, -90)
+
+    # The top rows are left flat, so that a vertical correlation shorter than
+    # the frame, such as one with a 9-bit step count (200 steps at 744 rows),
+    # finds no peak and reads a shift of 0.
+    reach = (height - 32) % 512 + 32
+    assert np.ptp(reference[:reach]) == 0 and np.ptp(defect[:reach]) == 0
+
+    detail = writer.case(name, "tall frame, 50 x 744, shift of about +1.3, -0.8 pixels, bumps below row 290",
+                         defect, reference, pm.make_cfg(thresh=0x1113))
+    shift_x, shift_y = detail["shift"]
+    assert shift_x & 15 and shift_y & 15, detail["shift"]
+    assert abs(shift_x - 21) <= 16 and abs(shift_y + 13) <= 16, detail["shift"]
+
+
 def case_procedural(writer, name, width, height):
     defect, reference = procedural(width, height)
     detail = writer.case(name, "procedural %d x %d" % (width, height), defect, reference,
@@ -467,6 +492,10 @@ def main():
     ]
     for number, step in enumerate(steps):
         step(writer, "c%02d" % number)
+
+    # The tall frame stays out of the list, so that revision B's patch still
+    # applies there and its own case keeps the number c20.
+    case_tall_frame(writer, "c%02d" % len(steps))
     writer.finish()
 
     workload = case_procedural(writer, "workload", 1024, 1024)
