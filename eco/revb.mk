@@ -39,7 +39,7 @@ REVB_SYNTH_INPUTS = $(FLOW_CONFIG) $(REVB)/design.json $(REVB_RTL) \
 # their SHA-256 in the record: the script, what it runs and sources
 # (scripts/eco_patch.py, FASTROUTE_TCL, load_design's LAYER_PARASITICS_FILE)
 # and flow/config.mk.
-REVB_ECO_INPUTS = flow/eco_revb.tcl $(FLOW_CONFIG) scripts/eco_patch.py flow/fastroute.tcl flow/set_rc.tcl \
+REVB_ECO_INPUTS = flow/eco_revb.tcl flow/route_guides.tcl $(FLOW_CONFIG) scripts/eco_patch.py flow/fastroute.tcl flow/set_rc.tcl \
                   flow/macro_diodes.tcl flow/macro_diodes_eco.tcl
 REVB_SYNTH_OUT  = $(REVB_RESULTS)/1_2_yosys.v $(REVB_RESULTS)/1_synth.odb
 REVB_ECO_OUT    = $(REVB_ODB) $(REVB_RESULTS)/6_final.sdc $(REVB_RESULTS)/6_final.gds

@@ -314,6 +314,8 @@ foreach net [$block getNets] {
 }
 utl::report "ECO: $ripped nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_revb_congestion.rpt
+source $::env(PELOTAS_FLOW_DIR)/route_guides.tcl
+pelotas_report_stray_pins "revision B"
 
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_revb_route_drc.rpt \

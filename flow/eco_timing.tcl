@@ -60,6 +60,23 @@ proc report_eco {stage} {
         > $::env(REPORTS_DIR)/eco_${stage}_min_ends.rpt
 }
 
+remove_fillers
+source $::env(PELOTAS_FLOW_DIR)/route_guides.tcl
+pelotas_check_stray_pins "ECO start"
+
+# Global routing is opened before any edit, so that the end of the
+# incremental mode routes only the nets that change, on the guides of the
+# rest. A full global route on the routed database (r12) gave the touched
+# nets guides that ignored the kept wires.
+global_route -start_incremental
+
+# Repair takes its routes and the parasitics of the nets it changes from
+# global routing, and sign-off's extraction then replaces the estimate on
+# every net. Without the estimate the repair could not rebuffer (RSZ-0074,
+# RSZ-0075) and timed each changed net without wire (EST-0027), so r80's
+# ECO swapped pins on its worst path for a gain that routing took back, and
+# that path read 0.08 ns worse at sign-off (run r87).
+estimate_parasitics -global_routing
 read_extracted
 puts "ECO start"
 report_eco before
@@ -69,13 +86,6 @@ set placed_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set placed_before [$inst getName] [[$inst getMaster] getName]
 }
-remove_fillers
-
-# Global routing is opened before any edit, so that the end of the
-# incremental mode routes only the nets that change, on the guides of the
-# rest. A full global route on the routed database (r12) gave the touched
-# nets guides that ignored the kept wires.
-global_route -start_incremental
 
 # The platform sets MATCH_CELL_FOOTPRINT = 1, which this session inherits and
 # the route stage's repair does not: with it the ECO of r24 resized 127 cells
@@ -84,13 +94,17 @@ global_route -start_incremental
 unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 
 # slew and capacitance first, then setup, then hold
-repair_design_helper
+# A buffer tree that repair builds from a global route which misses a pin
+# stops repair with RSZ-0074. The ECO then goes on with the moves made so
+# far, and sign-off judges the result.
+if {[catch {repair_design_helper} message]} {
+    utl::warn FLW 966 "ECO: slew and capacitance repair stopped: $message"
+}
 
-# New buffers are timed on wire-load estimates, which see no wire (EST-0027).
-# On the first 1.3 layout repair_design split three nets with buf_1 fanout
-# buffers that then drove up to 357 fF of routed wire, with 1.9 ns of slew
-# and -0.94 ns of setup at sign-off (r67), so a new buffer gets at least the
-# drive of a buf_4.
+# A new buffer gets at least the drive of a buf_4. On the first 1.3 layout
+# repair_design split three nets with buf_1 fanout buffers that then drove
+# up to 357 fF of routed wire, with 1.9 ns of slew and -0.94 ns of setup at
+# sign-off (r67).
 set stronger [[ord::get_db] findMaster sg13g2_buf_4]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -127,16 +141,19 @@ foreach line $lines {
     incr count
 }
 
-# The nets that repair changes are timed on wire-load estimates until they
-# are routed (EST-0027), so setup keeps a wider margin here than in the flow,
-# and both margins hold room for the fill that comes after this ECO, which
+# The nets that repair changes are timed on global-route estimates until
+# they are routed, which read 0.23 ns early on r80's longest port path, so
+# setup keeps a wider margin here than in the flow, and both margins hold
+# room for the fill that comes after this ECO, which
 # sign-off's extraction does not read. On 1.1's layout, fill taken as grounded
 # metal cost 0.195 ns of setup at slow, moved the mean clk arrival 0.019 ns
 # later at fast and gave hold a little more slack (run r57), so setup keeps
 # 0.2 + 0.2 ns and hold the flow's 0.05 plus 0.02 ns.
 set ::env(SETUP_SLACK_MARGIN) 0.4
 set ::env(HOLD_SLACK_MARGIN) 0.07
-repair_timing_helper -setup
+if {[catch {repair_timing_helper -setup} message]} {
+    utl::warn FLW 966 "ECO: setup repair stopped: $message"
+}
 repair_timing_helper -hold
 
 # Only new and resized cells move. Legalizing everything moved cells by up
@@ -177,6 +194,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::report "ECO: [llength $changed_nets] nets with changed or moved pins"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Cells sized here can leave pins outside their nets' guides, and a full
+# global route would drop the guides of the kept wires (r12). Detailed
+# routing reaches such a pin off its guides, as it did on r80's 45 nets
+# with no violation left.
+pelotas_report_stray_pins ECO
 
 proc destroy_wires {nets} {
     set ripped 0

@@ -26,7 +26,7 @@ PLACE_INPUTS     = $(FLOW_CONFIG) flow/set_rc.tcl flow/reset_tree.tcl flow/pin_p
                    constraints/pelotas_dse.sdc
 CTS_INPUTS       = $(FLOW_CONFIG) flow/post_cts.tcl flow/rebuffer_chains.tcl constraints/pelotas_dse.sdc \
                    flow/macro_clock_pins.tcl flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl flow/clock_report.tcl flow/clock_trunk.tcl
-ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl flow/pre_drt.tcl flow/fastroute.tcl flow/set_rc.tcl \
+ROUTE_INPUTS     = $(FLOW_CONFIG) flow/post_grt.tcl flow/pre_drt.tcl flow/route_guides.tcl flow/fastroute.tcl flow/set_rc.tcl \
                    flow/macro_diodes.tcl flow/macro_diodes_grt.tcl
 FINAL_INPUTS     = $(FLOW_CONFIG)
 
@@ -135,7 +135,7 @@ final: route $(FLOW_STAMPS)/final.sha
 
 # timing ECO on the routed database, as the flow variant eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pelotas_dse/eco
-$(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl constraints/pelotas_dse.sdc flow/macro_clock_pins.tcl flow/set_rc.tcl \
+$(eval $(call flow_stamp,eco,$(FLOW_CONFIG) flow/eco_timing.tcl flow/route_guides.tcl constraints/pelotas_dse.sdc flow/macro_clock_pins.tcl flow/set_rc.tcl \
     flow/macro_diodes.tcl flow/macro_diodes_eco.tcl))
 
 # sign-off's extraction of the routed base database, one SPEF a corner, which

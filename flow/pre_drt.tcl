@@ -12,6 +12,7 @@
 # -1.05 ns on the flow's extraction after routing. The layer parasitics
 # already carry sign-off's corner scaling (flow/set_rc.tcl).
 source $::env(FASTROUTE_TCL)
+source $::env(PELOTAS_FLOW_DIR)/route_guides.tcl
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -74,8 +75,12 @@ for {set round 1} {$round <= 3} {incr round} {
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_drt_diodes.rpt
 if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_pre_drt.rpt]} {
-    utl::warn FLW 961 "macro diodes: points left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_pre_drt.rpt)"
+    utl::error FLW 961 "macro diodes: points left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_pre_drt.rpt)"
 }
+
+# Cells that the rounds sized can have pins outside their nets' guides
+# (flow/route_guides.tcl).
+pelotas_route_stray_pins "pre-route rounds"
 
 # The rounds rerouted nets, and some may break the antenna rule again.
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)

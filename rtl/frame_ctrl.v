@@ -115,23 +115,54 @@ module frame_ctrl (
     assign s_def_tready = def_ready;
     assign s_ref_tready = ref_ready;
 
-    always @(*) begin
-        state_next = state;
-        case (state)
-            S_IDLE:  if (take) state_next = S_PASS1;
-            S_PASS1: if (take && pass_end) state_next = S_PROJ;
-            S_PROJ:  if (proj_done) state_next = S_CORR;
-            S_CORR:  if (corr_done) state_next = S_SHIFT;
-            S_SHIFT: if (shift_acked) state_next = S_PASS2;
-            S_PASS2: if (take && pass_end) state_next = S_FLUSH;
-            S_FLUSH: if (flush_step && flush_last) state_next = S_DRAIN;
-            default: if (frame_done) state_next = S_IDLE;
-        endcase
-    end
+    function [2:0] next_state;
+        input [2:0] current;
+        input       taken;
+        input       pass_last;
+        input       proj_finished;
+        input       corr_finished;
+        input       shift_taken;
+        input       flush_finished;
+        input       frame_finished;
+        begin
+            next_state = current;
+            case (current)
+                S_IDLE:  if (taken) next_state = S_PASS1;
+                S_PASS1: if (taken && pass_last) next_state = S_PROJ;
+                S_PROJ:  if (proj_finished) next_state = S_CORR;
+                S_CORR:  if (corr_finished) next_state = S_SHIFT;
+                S_SHIFT: if (shift_taken) next_state = S_PASS2;
+                S_PASS2: if (taken && pass_last) next_state = S_FLUSH;
+                S_FLUSH: if (flush_finished) next_state = S_DRAIN;
+                default: if (frame_finished) next_state = S_IDLE;
+            endcase
+        end
+    endfunction
 
-    wire in_ready_next = ((state_next == S_IDLE) & cfg_valid) |
-                         (state_next == S_PASS1) |
-                         ((state_next == S_PASS2) & ~rec_hold);
+    function ready_in;
+        input [2:0] next;
+        input       cfg_ok;
+        input       hold;
+        ready_in = ((next == S_IDLE) & cfg_ok) | (next == S_PASS1) | ((next == S_PASS2) & ~hold);
+    endfunction
+
+    wire flush_finished = flush_step & flush_last;
+
+    always @(*)
+        state_next = next_state(state, take, pass_end, proj_done, corr_done, shift_acked,
+                                flush_finished, frame_done);
+
+    // tready for both outcomes of the handshake
+    // The stream valids arrive late in the cycle, and the line and pass ends
+    // are decoded far from the input pins, so both outcomes are decoded
+    // without the valids and take only selects between them.
+    wire in_ready_take = ready_in(next_state(state, 1'b1, pass_end, proj_done, corr_done,
+                                             shift_acked, flush_finished, frame_done),
+                                  cfg_valid, rec_hold);
+    wire in_ready_wait = ready_in(next_state(state, 1'b0, pass_end, proj_done, corr_done,
+                                             shift_acked, flush_finished, frame_done),
+                                  cfg_valid, rec_hold);
+    wire in_ready_next = take ? in_ready_take : in_ready_wait;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
