@@ -667,6 +667,22 @@ r13), and on the vias, whose resistances follow sign-off's extraction
 settings. The platform table puts Metal5 at half of every other layer, which
 is why long nets read twice their estimate after routing in r10.
 
+The estimates still read long nets early. On r80's longest port path
+the global-route estimate was 0.23 ns ahead of sign-off's extraction (66
+against 83 fF on one net, run r87). The timing ECO therefore reads
+sign-off's extraction for every net it leaves alone and the global-route
+estimate only for the nets it changes.
+
+The global router takes each pin's position from the access points found
+before the first global route. Sizing does not renew them, so a net on a
+sized cell's pin can keep a route to the old pin position, in the
+neighbouring tile. Detailed routing reaches such a pin off its guides, but
+a repair that builds buffer trees from global routes stops on it
+(RSZ-0074). After the pre-route rounds, any such pin makes the flow find
+pin access again and route the block globally once more
+(``flow/route_guides.tcl``), and the timing ECO stops on any such pin in
+its input (run r87).
+
 Floorplan
 ---------
 
@@ -912,7 +928,7 @@ bounds. On release 1.2's base layout (run r60):
      - at most 2.5 / 1.4 ns
 
 The timing ECO runs before the fill and keeps room for it: its setup
-margin is 0.4 ns (0.2 ns for its wire-load estimates and 0.2 ns for the
+margin is 0.4 ns (0.2 ns for its estimates of the nets it changes and 0.2 ns for the
 fill's 0.195 ns on 1.1's layout, r57) and its hold margin 0.07 ns (the
 flow's 0.05 ns and 0.02 ns for the fill's shift of the mean ``clk``
 arrival at fast). Clock wires keep 2 um of clearance from fill; with it

@@ -847,3 +847,23 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r85_second_repair_probe.rst``
+   * - r86
+     - ``512b10e`` and the new case
+     - bench with case ``c20`` (50 x 744, sub-pixel shift): PASS 16 of 16 on the RTL, FAIL on a copy with ``steps_y`` cut to 9 bits
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r86_vertical_steps_case.rst``
+   * - r87
+     - r80's build; ``c9726c6``
+     - probes of r80's setup miss: the port path's round trip, the ECO's repair without wire, and stale pin access after sizing (45 nets); with the mends, -0.295 ns after the pre-route rounds on the flow's estimate and +0.233 ns at placement on the port path
+     - -0.295
+     -
+     -
+     -
+     -
+     -
+     - ``r87_setup_miss_causes.rst``
