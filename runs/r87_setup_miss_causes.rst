@@ -1,5 +1,5 @@
 r87: why r80 missed setup, probed on r80's databases
-===================================================
+====================================================
 
 r80's layout missed setup at slow by 0.134 ns on ``s_ref_tvalid`` to
 ``u_frame_ctrl.def_ready`` (three endpoints, ``def_ready``, ``ref_ready``
