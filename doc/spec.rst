@@ -674,14 +674,16 @@ sign-off's extraction for every net it leaves alone and the global-route
 estimate only for the nets it changes.
 
 The global router takes each pin's position from the access points found
-before the first global route. Sizing does not renew them, so a net on a
+before the routes were made. Sizing does not renew them, so a net on a
 sized cell's pin can keep a route to the old pin position, in the
 neighbouring tile. Detailed routing reaches such a pin off its guides, but
 a repair that builds buffer trees from global routes stops on it
-(RSZ-0074). After the pre-route rounds, any such pin makes the flow find
-pin access again and route the block globally once more
-(``flow/route_guides.tcl``), and the timing ECO stops on any such pin in
-its input (run r87).
+(RSZ-0074). Pin access and a full global route renew every position, but
+after the pre-route rounds the new route also undid their gains (run
+r88). The flow therefore leaves such pins to detailed routing and reports
+them, and the timing ECO, which builds buffer trees, finds pin access and
+routes the block globally at its start wherever one remains
+(``flow/route_guides.tcl``, run r87).
 
 Floorplan
 ---------

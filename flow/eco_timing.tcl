@@ -61,8 +61,15 @@ proc report_eco {stage} {
 }
 
 remove_fillers
+
+# Repair builds buffer trees from global routes, so every pin's route must
+# reach it (flow/route_guides.tcl). Where one does not, the whole block is
+# routed globally again here, and the nets that the ECO changes are then
+# routed among guides that follow the kept wires less closely than the
+# stored ones (r12).
+source $::env(FASTROUTE_TCL)
 source $::env(PELOTAS_FLOW_DIR)/route_guides.tcl
-pelotas_check_stray_pins "ECO start"
+pelotas_route_stray_pins "ECO start"
 
 # Global routing is opened before any edit, so that the end of the
 # incremental mode routes only the nets that change, on the guides of the
@@ -195,8 +202,7 @@ foreach net [[ord::get_db_block] getNets] {
 utl::report "ECO: [llength $changed_nets] nets with changed or moved pins"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# Cells sized here can leave pins outside their nets' guides, and a full
-# global route would drop the guides of the kept wires (r12). Detailed
+# Cells sized here can leave pins outside their nets' guides. Detailed
 # routing reaches such a pin off its guides, as it did on r80's 45 nets
 # with no violation left.
 pelotas_report_stray_pins ECO

@@ -78,9 +78,9 @@ if {[pelotas_macro_diodes_missing $::env(REPORTS_DIR)/macro_diodes_pre_drt.rpt]}
     utl::error FLW 961 "macro diodes: points left without a diffusion in reach ($::env(REPORTS_DIR)/macro_diodes_pre_drt.rpt)"
 }
 
-# Cells that the rounds sized can have pins outside their nets' guides
-# (flow/route_guides.tcl).
-pelotas_route_stray_pins "pre-route rounds"
+# Cells that the rounds sized can have pins outside their nets' guides,
+# which detailed routing reaches off the guides (flow/route_guides.tcl).
+pelotas_report_stray_pins "pre-route rounds"
 
 # The rounds rerouted nets, and some may break the antenna rule again.
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)

@@ -1,20 +1,21 @@
 # nets whose stored global routes miss one of their pins
 
 # The global router takes a pin's position from the access points that
-# pin_access found before the first global route. A cell that repair sizes
-# later moves its pins with the new master, and the router keeps the old
-# position, so the net's route and guides can end in the next tile. The
-# pre-route rounds of the first build after release 1.3 (r80) left 45 such
-# nets, and the timing ECO's repair, which builds buffer trees from global
-# routes, stopped on them (RSZ-0074). A full global route alone left them
-# as they were; pin access found again and then a full global route left
-# none (run r87).
+# pin_access found before the routes were made, and sizing does not renew
+# it. A net on a pin that moved with its cell's new master can keep a route
+# to the old position, in the neighbouring tile (r80: 45 nets after the
+# pre-route rounds, r88: 22). Detailed routing reaches such a pin off its
+# guides, but a repair that builds buffer trees from global routes stops on
+# it (RSZ-0074). Pin access and a full global route renew every position;
+# after the pre-route rounds that also undid their gains (r88's first
+# attempt: +0.198 ns after the rounds, -0.866 ns after the new route), so
+# only the timing ECO, which builds buffer trees, does it (runs r87, r88).
 proc pelotas_stray_pins {} {
     set stray {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         set guides [$net getGuides]
-        if {![llength $guides]} continue
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
             set covered 0
@@ -61,16 +62,6 @@ proc pelotas_route_stray_pins {tag} {
     set left [pelotas_stray_pins]
     if {[llength $left]} {
         utl::error FLW 964 "route guides, $tag: [llength $left] pins left outside their net's guides: [pelotas_stray_names $left]"
-    }
-    utl::report "route guides, $tag: every pin inside its net's guides"
-}
-
-# a check only, where a full global route would drop the routes that
-# detailed routing keeps
-proc pelotas_check_stray_pins {tag} {
-    set stray [pelotas_stray_pins]
-    if {[llength $stray]} {
-        utl::error FLW 965 "route guides, $tag: [llength $stray] pins outside their net's guides: [pelotas_stray_names $stray]"
     }
     utl::report "route guides, $tag: every pin inside its net's guides"
 }

@@ -5,11 +5,15 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 
 proc guide_check {tag} {
     set missing 0
+    set unguided 0
     set names {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
         set guides [$net getGuides]
-        if {![llength $guides]} continue
+        if {![llength $guides]} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unguided }
+            continue
+        }
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
             set found 0
@@ -25,10 +29,10 @@ proc guide_check {tag} {
             }
         }
     }
-    utl::report "guide check $tag: $missing nets with a pin outside their guides [join $names { }]"
+    utl::report "guide check $tag: $missing nets with a pin outside their guides, $unguided without guides [join $names { }]"
 }
 
-set handle [open $::env(PELOTAS_FLOW_DIR)/pre_drt.tcl]
+set handle [open [expr {[info exists ::env(PRE_DRT_SCRIPT)] ? $::env(PRE_DRT_SCRIPT) : "$::env(PELOTAS_FLOW_DIR)/pre_drt.tcl"}]]
 set script [read $handle]
 close $handle
 set count 0
