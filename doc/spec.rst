@@ -678,12 +678,13 @@ before the routes were made. Sizing does not renew them, so a net on a
 sized cell's pin can keep a route to the old pin position, in the
 neighbouring tile. Detailed routing reaches such a pin off its guides, but
 a repair that builds buffer trees from global routes stops on it
-(RSZ-0074). Pin access and a full global route renew every position, but
-after the pre-route rounds the new route also undid their gains (run
-r88). The flow therefore leaves such pins to detailed routing and reports
-them, and the timing ECO, which builds buffer trees, finds pin access and
-routes the block globally at its start wherever one remains
-(``flow/route_guides.tcl``, run r87).
+(RSZ-0074). Pin access and a full global route renewed every position
+before detailed routing, but undid the pre-route rounds' gains (run r88),
+and on the routed database they renewed none (run r87). The flow
+therefore leaves such pins to detailed routing and reports them
+(``flow/route_guides.tcl``). The timing ECO, whose repair builds buffer
+trees, keeps their nets out of its repair, and also any net whose route
+read back from its guides makes a repair stop.
 
 Floorplan
 ---------

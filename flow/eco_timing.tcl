@@ -62,14 +62,48 @@ proc report_eco {stage} {
 
 remove_fillers
 
-# Repair builds buffer trees from global routes, so every pin's route must
-# reach it (flow/route_guides.tcl). Where one does not, the whole block is
-# routed globally again here, and the nets that the ECO changes are then
-# routed among guides that follow the kept wires less closely than the
-# stored ones (r12).
-source $::env(FASTROUTE_TCL)
+# Repair builds buffer trees from global routes and stops on a net whose
+# route misses a pin (RSZ-0074, flow/route_guides.tcl). On r80's routed
+# base 45 nets had a pin outside their guides, which pin access and a full
+# global route did not mend there, and slew repair stopped on 12 more whose
+# routes, read back from their guides, miss a pin (r87). Such nets are kept
+# out of repair and keep their wires: the first kind from the start, the
+# second when a repair stops on one, after which that repair runs again.
 source $::env(PELOTAS_FLOW_DIR)/route_guides.tcl
-pelotas_route_stray_pins "ECO start"
+set ::eco_untouched {}
+
+proc eco_keep_out {name reason} {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+        utl::error FLW 967 "ECO: no net $name in the timing graph"
+    }
+    set_dont_touch $net
+    lappend ::eco_untouched $net
+    utl::report "ECO: $name kept out of repair ($reason)"
+}
+
+proc eco_repair {label command} {
+    for {set attempt 1} {$attempt <= 40} {incr attempt} {
+        utl::teeStringBegin
+        set status [catch {uplevel #0 $command} message]
+        set output [utl::teeStringEnd]
+        if {!$status} return
+        if {![regexp {RSZ-0074\][^\n]*net '([^']+)'} $output -> name]} {
+            error "ECO: $label stopped: $message"
+        }
+        utl::warn FLW 966 "ECO: $label stopped on net $name (RSZ-0074), again without it"
+        eco_keep_out $name "its global route misses a pin"
+    }
+    utl::error FLW 968 "ECO: $label stopped on RSZ-0074 40 times"
+}
+
+set stray_names {}
+foreach iterm [pelotas_stray_pins] {
+    lappend stray_names [[$iterm getNet] getName]
+}
+foreach name [lsort -unique $stray_names] {
+    eco_keep_out $name "a pin outside its guides"
+}
 
 # Global routing is opened before any edit, so that the end of the
 # incremental mode routes only the nets that change, on the guides of the
@@ -101,12 +135,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 
 # slew and capacitance first, then setup, then hold
-# A buffer tree that repair builds from a global route which misses a pin
-# stops repair with RSZ-0074. The ECO then goes on with the moves made so
-# far, and sign-off judges the result.
-if {[catch {repair_design_helper} message]} {
-    utl::warn FLW 966 "ECO: slew and capacitance repair stopped: $message"
-}
+eco_repair "slew and capacitance repair" repair_design_helper
 
 # A new buffer gets at least the drive of a buf_4. On the first 1.3 layout
 # repair_design split three nets with buf_1 fanout buffers that then drove
@@ -158,10 +187,11 @@ foreach line $lines {
 # 0.2 + 0.2 ns and hold the flow's 0.05 plus 0.02 ns.
 set ::env(SETUP_SLACK_MARGIN) 0.4
 set ::env(HOLD_SLACK_MARGIN) 0.07
-if {[catch {repair_timing_helper -setup} message]} {
-    utl::warn FLW 966 "ECO: setup repair stopped: $message"
+eco_repair "setup repair" {repair_timing_helper -setup}
+eco_repair "hold repair" {repair_timing_helper -hold}
+foreach net $::eco_untouched {
+    unset_dont_touch $net
 }
-repair_timing_helper -hold
 
 # Only new and resized cells move. Legalizing everything moved cells by up
 # to 284 um in the first ECO and sent 9,531 nets back to the router.

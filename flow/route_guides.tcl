@@ -6,10 +6,10 @@
 # to the old position, in the neighbouring tile (r80: 45 nets after the
 # pre-route rounds, r88: 22). Detailed routing reaches such a pin off its
 # guides, but a repair that builds buffer trees from global routes stops on
-# it (RSZ-0074). Pin access and a full global route renew every position;
-# after the pre-route rounds that also undid their gains (r88's first
-# attempt: +0.198 ns after the rounds, -0.866 ns after the new route), so
-# only the timing ECO, which builds buffer trees, does it (runs r87, r88).
+# it (RSZ-0074). Pin access and a full global route renewed every position
+# before detailed routing but undid the pre-route rounds' gains, and on the
+# routed database they renewed none (runs r87, r88), so the flow reports
+# such pins and the timing ECO keeps their nets out of its repair.
 proc pelotas_stray_pins {} {
     set stray {}
     foreach net [[ord::get_db_block] getNets] {
@@ -39,31 +39,6 @@ proc pelotas_stray_names {stray} {
         lappend names [[$iterm getNet] getName]:[[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
     return [join $names { }]
-}
-
-# pin access and a full global route, where any pin lies outside its guides
-proc pelotas_route_stray_pins {tag} {
-    set stray [pelotas_stray_pins]
-    if {![llength $stray]} {
-        utl::report "route guides, $tag: every pin inside its net's guides"
-        return
-    }
-    utl::report "route guides, $tag: [llength $stray] pins outside their net's guides\
- ([pelotas_stray_names $stray]), pin access and global route again"
-
-    set access_args {}
-    append_env_var access_args dbProcessNode -db_process_node 1
-    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    pin_access {*}$access_args
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_route_guides.rpt
-
-    set left [pelotas_stray_pins]
-    if {[llength $left]} {
-        utl::error FLW 964 "route guides, $tag: [llength $left] pins left outside their net's guides: [pelotas_stray_names $left]"
-    }
-    utl::report "route guides, $tag: every pin inside its net's guides"
 }
 
 proc pelotas_report_stray_pins {tag} {
