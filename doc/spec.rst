@@ -1024,7 +1024,11 @@ clock-tree runs asked for (runs r08 and r09). Later RTL changes need a reason
 from a report, a review or a failing test. Release 1.3 changes the RTL for
 three faults, each with a failing bench run (``ccd114b``: the pixel inputs'
 handshake, the projection's frame constants; revision B's ``ID`` byte in
-its patch). The outline that the 56% starting
+its patch). After release 1.3, ``frame_ctrl`` decodes ``tready`` for both
+outcomes of the input handshake and lets ``take`` select between them
+(``c9726c6``), because the pixel inputs' path through the line and pass
+end compare missed setup at slow on r80's layout (run r87). The
+outline that the 56% starting
 utilization gives, for the limits:
 
 .. list-table::

@@ -123,20 +123,34 @@ violation), but a repair that builds buffer trees from global routes
 stops on such a net. The timing ECO, estimating from global routes, did
 so on ``_052161_`` (RSZ-0074), a net of the 45.
 
-Mend (``flow/route_guides.tcl``): where any pin lies outside its guides
-after the pre-route rounds, pin access is found again and the block is
-routed globally once more, and any pin left outside stops the run
-(FLW-0964). On r80's ``5_1_grt.odb`` the rounds with this step end with
-no such net, at -0.295 ns on the flow's estimate (-0.347 ns before). The
-timing ECO stops on any such pin in its input (FLW-0965), reports those
-that its own sizing leaves, and goes on with a warning (FLW-0966) if a
-repair stops on RSZ-0074. On r80's base, which still has the 45 nets,
-the ECO with its start check turned into a report (a scratch copy of
-``flow/eco_timing.tcl``, four threads) stopped its slew repair on
-``_052161_``, warned, and ran to its end: setup repair as in the probe
-above, 52 hold buffers, the incremental route with no violation after
-754 s and no antenna violation. Its timing after the route was not
-measured.
+Mends. The first commit of the mend (``c9726c6``) found pin access again
+and routed the block globally after the pre-route rounds wherever a pin
+lay outside its guides. On r80's ``5_1_grt.odb`` that left none, at
+-0.295 ns on the flow's estimate (-0.347 ns before). On r88's netlist it
+undid the rounds' gains (r88's record), so ``flow/route_guides.tcl`` now
+only reports such pins after the rounds, and detailed routing reaches them
+off their guides.
+
+The timing ECO then needs routes that reach every pin it repairs. On r80's
+routed base, pin access and a full global route at the ECO's start left
+all 46 pins where they were (FLW-0964), unlike the same step before
+detailed routing. With the 45 nets of those pins kept out of repair
+(``set_dont_touch``), slew repair still stopped on RSZ-0074 on a net whose
+guides do cover its pins (``net7736``): the route read back from the
+guides misses one. The ECO now keeps each net that a repair stops on out
+of that repair and runs it again (FLW-0966). On r80's base this kept 12
+more nets out, after which slew repair fixed 11 slew and 11 capacitance
+violations with 7 buffers, and setup and hold repair ran through (the
+ECO's setup repair: 45 buffers, 12 cells sized, 11 pin swaps, -0.035 ns on
+its own estimate at ``u_frame_ctrl.ref_ready``). That probe ran the
+ECO's script, as committed in ``e1a49e9`` but for two comments, on seven
+threads, through the incremental route (no violation left after 442 s), the antenna
+check (none) and the fill cells. Its last command then failed, because
+the script's comments were edited while it ran and OpenROAD reads its
+script as it goes; its timing after the route was not measured. An
+earlier probe with the script of ``c9726c6`` (its start check turned
+into a report, slew repair stopped by the first RSZ-0074) ran to its end:
+incremental route with no violation after 754 s, no antenna violation.
 
 Also in this change: ``flow/pre_drt.tcl`` stops the run on an SRAM point
 left without a diode (FLW-0961 is an error), as its comment said.
