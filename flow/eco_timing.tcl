@@ -97,13 +97,6 @@ proc eco_repair {label command} {
     utl::error FLW 968 "ECO: $label stopped on RSZ-0074 40 times"
 }
 
-set stray_names {}
-foreach iterm [pelotas_stray_pins] {
-    lappend stray_names [[$iterm getNet] getName]
-}
-foreach name [lsort -unique $stray_names] {
-    eco_keep_out $name "a pin outside its guides"
-}
 
 # Global routing is opened before any edit, so that the end of the
 # incremental mode routes only the nets that change, on the guides of the
@@ -134,6 +127,48 @@ foreach inst [[ord::get_db_block] getInsts] {
 # routed again below, so buffers and any size are allowed here.
 unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 
+# A macro input over its slew limit where the wire alone makes the slew,
+# which repair_design leaves (r67: A_ADDR[3] of CP_REF, 0.70 ns against
+# 0.595 ns, from an o21ai_1 370 um away), gets a buffer beside the pin. This
+# runs ahead of repair, because once a repair had stopped on RSZ-0074 the
+# report below came out empty (r88: three SRAM inputs stayed over their
+# limit at sign-off). An empty report while the design has slew violations
+# stops the ECO.
+set report $::env(REPORTS_DIR)/eco_macro_slew.rpt
+report_check_types -max_slew -violators > $report
+set handle [open $report]
+set lines [split [read $handle] "\n"]
+close $handle
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+set count 0
+set violations 0
+foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    incr violations
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set box [[$inst findITerm $pin_name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set y [expr {[$box yMin] / double($microns) - 2.0}]
+    set pin [get_pins $inst_name/$pin_name]
+    if {[llength $pin] != 1} { error "ECO: no pin $inst_name/$pin_name" }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list $x $y] -buffer_name eco_macro_slew_$count -net_name eco_macro_slew_net_$count
+    utl::report "ECO: buffer eco_macro_slew_$count beside $inst_name/$pin_name"
+    incr count
+}
+if {!$violations && [sta::max_slew_violation_count]} {
+    utl::error FLW 969 "ECO: $report lists no slew violation of [sta::max_slew_violation_count]"
+}
+
+set stray_names {}
+foreach iterm [pelotas_stray_pins] {
+    lappend stray_names [[$iterm getNet] getName]
+}
+foreach name [lsort -unique $stray_names] {
+    eco_keep_out $name "a pin outside its guides"
+}
+
 # slew and capacitance first, then setup, then hold
 eco_repair "slew and capacitance repair" repair_design_helper
 
@@ -151,31 +186,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::report "ECO: $count new buffers made buf_4"
-
-# repair_design leaves a macro input over its slew limit where the wire
-# alone makes the slew (r67: A_ADDR[3] of CP_REF, 0.70 ns against 0.595 ns,
-# from an o21ai_1 370 um away). A buffer beside the pin drives it instead.
-set report $::env(REPORTS_DIR)/eco_macro_slew.rpt
-report_check_types -max_slew -violators > $report
-set handle [open $report]
-set lines [split [read $handle] "\n"]
-close $handle
-set microns [[ord::get_db_tech] getDbUnitsPerMicron]
-set count 0
-foreach line $lines {
-    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
-    set box [[$inst findITerm $pin_name] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
-    set y [expr {[$box yMin] / double($microns) - 2.0}]
-    set pin [get_pins $inst_name/$pin_name]
-    if {[llength $pin] != 1} { error "ECO: no pin $inst_name/$pin_name" }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-        -location [list $x $y] -buffer_name eco_macro_slew_$count -net_name eco_macro_slew_net_$count
-    utl::report "ECO: buffer eco_macro_slew_$count beside $inst_name/$pin_name"
-    incr count
-}
 
 # The nets that repair changes are timed on global-route estimates until
 # they are routed, which read 0.23 ns early on r80's longest port path, so
