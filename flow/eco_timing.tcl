@@ -130,12 +130,19 @@ unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 # A macro input over its slew limit where the wire alone makes the slew,
 # which repair_design leaves (r67: A_ADDR[3] of CP_REF, 0.70 ns against
 # 0.595 ns, from an o21ai_1 370 um away), gets a buffer beside the pin. This
-# runs ahead of repair, because once a repair had stopped on RSZ-0074 the
-# report below came out empty (r88: three SRAM inputs stayed over their
-# limit at sign-off). An empty report while the design has slew violations
-# stops the ECO.
+# runs ahead of repair, while every net is timed on sign-off's extraction.
+# After slew repair, which times the nets it touched on global-route
+# estimates, the report listed none (r88: three SRAM inputs stayed over
+# their limit at sign-off). An empty report while the design has slew
+# violations stops the ECO.
 set report $::env(REPORTS_DIR)/eco_macro_slew.rpt
 report_check_types -max_slew -violators > $report
+
+# insert_buffer legalises its buffer on the detailed placer's grid, which
+# check_placement builds. Ahead of any repair it was not built, and
+# insert_buffer stopped on a floating-point exception in
+# dpl::Opendp::pointOffMacro (r88).
+check_placement
 set handle [open $report]
 set lines [split [read $handle] "\n"]
 close $handle
