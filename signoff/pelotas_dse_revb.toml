@@ -29,23 +29,25 @@ keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = [
     # the base's touch gate and the gates that fed it
-    "_102450_",
-    "_102448_",
-    "_102442_",
-    "_102439_",
+    "_58929_",
+    "_58928_",
+    "_58925_",
+    "_58923_",
     # lane_bits[15][1], read only by the diagonal term, and its enable mux
     "u_labeler.lane_bits\\[15\\]\\[1\\]$_DFFE_PN0P_",
-    "_122172_",
-    # bit 0 of the AHB read multiplexer, which the patch draws again
-    "_114023_",
-    "_114021_",
-    "_114020_",
-    "_114018_",
-    "_114016_",
-    "_114015_",
-    "_114013_",
-    "_114011_",
-    "_114009_",
-    "_114007_",
+    "_70483_",
+    # bit 0 of the AHB read multiplexer, which the patch draws again, and two
+    # wire buffers on its nets
+    "_66389_",
+    "_66388_",
+    "_66387_",
+    "_66386_",
+    "_66385_",
+    "_66384_",
+    "_66383_",
+    "_66382_",
+    "_66381_",
+    "wire8393",
+    "wire8394",
 ]
-reason = "Revision B ties diag_enable low, so the labeler's touch term keeps only its direct products. The patch replaces the base gate that formed touch (_102450_) by three new cells that form the direct term, and the gates that fed it (_102448_, _102442_, _102439_) are left without loads and removed. lane_bits[15][1] then has no reader, as in the revision-B synthesis, so it and its enable mux (_122172_) are removed and its scan chain is joined around it. The flop was a sink of its clock leaf, which is the only change to the clock tree. Revision B also reads 0x0B in the revision byte of ID: the patch rectifies the input of hrdata[0] with a copy of the revision-B read multiplexer for that bit, and the ten base gates of that multiplexer that lose their loads are removed."
+reason = "Revision B ties diag_enable low, so the labeler's touch term keeps only its direct products. The patch replaces the base gate that formed touch (_58929_) by new cells that form the direct term, and the gates that fed it (_58928_, _58925_, _58923_) are left without loads and removed. lane_bits[15][1] then has no reader, as in the revision-B synthesis, so it and its enable mux (_70483_) are removed and its scan chain is joined around it. The flop was a sink of its clock leaf, which is the only change to the clock tree. Revision B also reads 0x0B in the revision byte of ID: the patch rectifies the input of hrdata[0] with a copy of the revision-B read multiplexer for that bit, and the nine base gates of that multiplexer and the two wire buffers on its nets that lose their loads are removed."
