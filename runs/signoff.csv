@@ -4,20 +4,20 @@ pelotas_dse,bench_frame_height,1024
 pelotas_dse,bench_frame_width,1024
 pelotas_dse,bench_lanes,2
 pelotas_dse,bench_wide_frame_cycles,69617
-pelotas_dse,cell_area_um2,917489
+pelotas_dse,cell_area_um2,905899
 pelotas_dse,core_area_um2,3.3307e+06
 pelotas_dse,die_area_um2,3.41196e+06
-pelotas_dse,excepted_endpoints,3614
+pelotas_dse,excepted_endpoints,3608
 pelotas_dse,exceptions,7
 pelotas_dse,frame_cycle_margin,2167
-pelotas_dse,hold_slack_ns,0.068874
+pelotas_dse,hold_slack_ns,0.070694
 pelotas_dse,max_delays_ns,48.333
 pelotas_dse,period_ns,8.333
-pelotas_dse,power_mw,51.2259
-pelotas_dse,setup_slack_ns,-0.134055
-pelotas_dse,synth_cells,90191
-pelotas_dse,timed_endpoints,31626
-pelotas_dse,wire_length_um,3.33831e+06
+pelotas_dse,power_mw,50.3685
+pelotas_dse,setup_slack_ns,0.28843
+pelotas_dse,synth_cells,54627
+pelotas_dse,timed_endpoints,31598
+pelotas_dse,wire_length_um,3.27951e+06
 pelotas_dse_revb,bench_frame_cycles,1.0842e+06
 pelotas_dse_revb,bench_frame_height,1024
 pelotas_dse_revb,bench_frame_width,1024
