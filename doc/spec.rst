@@ -940,8 +940,9 @@ the worst clock-pin slew moved by 1.2 ps (r60).
 Antenna protection at the SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After release 1.3 (run r80, not signed off) every SRAM input, and every gate that an SRAM output
-drives, has an antenna diode near it (``flow/macro_diodes.tcl``).
+After release 1.3 every SRAM input, and every gate that an SRAM output
+drives, has an antenna diode near it (``flow/macro_diodes.tcl``, runs r80
+and r88).
 
 The antenna rule of the technology LEF (a cumulative metal-to-gate area
 ratio of 200) counts the gates and wires inside a macro too. The flow's
@@ -987,11 +988,11 @@ The protection:
   standard cell's gate has 0.1 um2 or more, and 30 um of wire adds 60 at
   most.
 
-On r80's base layout there are 3,460 diodes: 3,132 fixed before
-placement, 308 added before global routing and 20 after the pre-route
-rounds. The timing ECO moved 7 fixed diodes onto the new nets of its
-buffers at ``u_pl``. They add 3,460 cells of 5.44 um2, and the cell area
-rose from 888,140 to 917,489 um2 against r73.
+On r88's base layout there are 3,456 diodes: 3,132 fixed before
+placement, 304 added before global routing and 20 after the pre-route
+rounds. The timing ECO moved one fixed diode onto the new net of its
+buffer at ``u_pl``. They add 3,456 cells of 5.44 um2, and the cell area is
+905,899 um2 against 888,140 um2 in r73.
 
 Two own checks judge the result on the signed-off databases of both
 revisions. ``make check-macro-diodes`` finds every point with a diffusion
