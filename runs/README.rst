@@ -867,3 +867,33 @@ noted; WNS and TNS in ns.
      -
      -
      - ``r87_setup_miss_causes.rst``
+   * - r88
+     - ``c9726c6`` to ``52c0889`` (sign-off configuration ``a2cef2a``)
+     - ``make signoff RECORD=--record`` from a clean clone in five attempts, its two halves side by side at the end: base SIGNOFF PASS (29 passed), revision B SIGNOFF PASS (30 passed, 108 cells changed); own checks, strict antenna check and ``check-macro-diodes`` (3,456 diodes) PASS on both; hand-off views of both, ``check-views`` PASS
+     - +0.288
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 905,899 um2 cells
+     - ``r88_make_signoff.rst``
+   * - r89
+     - ``e67cf8b``
+     - CI from a clean clone under ``env -i``, cores 8 to 14: every step passed in 1,658 s; exit status not captured
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r89_ci.rst``
+   * - r90
+     - r88's build (``5cbba7b`` and later: records and documents only)
+     - the release bars on r88's build: base SIGNOFF PASS (30 passed, record 21 of 21), own checks PASS; revision B's release run not finished
+     - +0.288
+     -
+     - +0.071
+     -
+     - 0
+     -
+     - ``r90_release.rst``
