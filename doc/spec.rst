@@ -1013,9 +1013,9 @@ only in the GDS, and only the two own checks of ``make signoff`` read it.
 
 On 1.3's base layout both checks fail (r78): the strict check on the five
 nets above, and the diode check on 1,311 points, the five among them. On
-r80's base layout both pass. The strict check finds no gate over 220 and
-one flop input of the register block, away from the SRAMs, at 200.1
-from Metal4 up.
+r88's layouts both pass, in both revisions. The strict check finds no
+gate over 220, and one input buffer of a south-edge port, away from the
+SRAMs, at 200.4 from Metal3 up.
 
 RTL freeze
 ~~~~~~~~~~
