@@ -889,7 +889,7 @@ noted; WNS and TNS in ns.
      - ``r89_ci.rst``
    * - r90
      - r88's build (``5cbba7b`` and later: records and documents only)
-     - the release bars on r88's build: base SIGNOFF PASS (30 passed, record 21 of 21), own checks PASS; revision B's release run not finished
+     - the release bars on r88's build: base SIGNOFF PASS (30 passed) and revision B SIGNOFF PASS (31 passed), record 21 of 21 each, own checks PASS on both
      - +0.288
      -
      - +0.071

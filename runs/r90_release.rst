@@ -24,5 +24,16 @@ The base, beside revision B's ``--record`` run:
 Every stage of the build was current (content stamps), so the layout is
 r88's. ``make release`` itself, one command for both, was not run.
 
-Revision B's release run had not finished when this record was written;
-its result is not recorded here.
+Revision B, after its ``--record`` run:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 293 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pelotas_dse_revb: 31 passed; not applicable: rebuilt, levels, faults
+   PASS 108 standard cells changed, budget 300
+   ANTENNA STRICT PASS
+
+Its own checks pass again (cell budget, scan shift, top layers, fill
+density, fill timing, ``check-macro-diodes``). Both recipes of ``make
+release`` pass on r88's build.
