@@ -51,6 +51,7 @@ Route stage
 
    macro diodes: 3132 fixed in front of SRAM inputs, 3 of them beyond reach
    macro diodes: 303 added, 19 at SRAM inputs, 284 at gates that SRAMs drive, 49 of them fixed over movable cells
+   macro diodes: 1 added, 0 at SRAM inputs, 1 at gates that SRAMs drive, 0 of them fixed over movable cells
    macro diodes: 20 added, 0 at SRAM inputs, 20 at gates that SRAMs drive, 1 of them fixed over movable cells
    pre-route round start: setup -0.845 ns, TNS -1.13 ns, hold 0.050 ns
    pre-route round 1: setup 0.067 ns, TNS 0.00 ns, hold 0.050 ns
@@ -65,6 +66,21 @@ came near the top.
 
 Timing ECO
 ----------
+
+Two probes on r80's base, in the ECO's own session set-up (estimate from
+global routes, sign-off's SPEF over it, seven threads, nothing written
+back), decided the ECO's changes between attempts 3 and 5. With
+``check_placement`` first, ``insert_buffer`` at ``u_cp_ref`` A_ADDR[1]
+ran through (``count 2``, ``check_placement done``, ``insert done``).
+After a ``repair_design`` that stopped on RSZ-0074 inside the tee that
+reads the net's name, ``sta::max_slew_violation_count`` read 0 where it
+read 2 before the repair, and ``report_check_types -max_slew -violators``
+wrote an empty file. Why sta then sees no violation was not traced; the
+ECO's comment puts it on the global-route estimates of the nets that
+repair touched, which no probe separated. Two more probes on r80's placed
+database showed that ``utl::teeStringBegin`` and ``teeStringEnd``, with no
+error between them, leave a later ``report_checks > file`` intact. The
+probe scripts were not committed.
 
 .. code-block:: text
 
@@ -122,6 +138,22 @@ Figures from the base's ``report.json``, with r80's for comparison:
    * - worst SRAM input slew at slow
      - within the limit
      - 0.576 ns (``u_cp_ref`` A_REN, limit 0.595 ns)
+   * - ``clk`` latency at fast, ``synth_cells``
+     - 0.984 ns, 90,191
+     - 1.000 ns, 54,627
+   * - frame cycles, 1024 x 1024 / 1024 x 48
+     - 1,084,201 / 69,617
+     - 1,084,201 / 69,617 (revision B 69,619)
+
+From the base's ``mutants`` and ``coverage`` items:
+
+.. code-block:: text
+
+   all       100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control   90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+   note: survivor 102 (control): rtl/corr_score.v:92 ...; survivor 103 (control): rtl/labeler.v:510 ...
+   lines     99.945 % (at least 90), 1829 of 1830 covered
+   branches  99.552 % (at least 90), 888 of 892 covered
 
 The own checks of the base all pass: reset simulation, floorplan targets
 (56.32% starting utilization), scan shift, ``check-macro-diodes`` (3,456
@@ -130,7 +162,9 @@ diodes, 3,416 points in reach), fill density, and fill timing:
 .. code-block:: text
 
    setup slack, slow                  >= 0         0.2884    0.2103   -0.0781  PASS
+   hold slack, slow                   >= 0         0.2229    0.2203   -0.0026  PASS
    hold slack, fast                   >= 0         0.0707    0.0692   -0.0015  PASS
+   hold slack, typ                    >= 0         0.1496    0.1494   -0.0002  PASS
    clk clock-pin slew, typ            <= 0.150     0.1287    0.1296   +0.0009  PASS
    FILL TIMING PASS
 
